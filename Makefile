@@ -14,7 +14,8 @@ SIGNOFF = signoff run -j $(THREADS)
 TILE_DESIGN := designs/msm_tile.json
 TOP_DESIGN := design.json
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-common := $(wildcard flow/common/*.tcl)
+# Flow library files that every OpenROAD stage reads
+common := $(addprefix flow/common/,setup.tcl cells.tcl checks.tcl pins.tcl scan.tcl)
 
 # Content stamps
 # A stage runs when the hash of its inputs differs from the one stored beside its output.
@@ -40,7 +41,7 @@ endef
 .NOTPARALLEL:
 
 .PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top \
-	groute-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+	groute-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
@@ -76,6 +77,7 @@ $(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) FORCE
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
 ir-top: $(TOP)/ir.rpt
 
@@ -87,19 +89,24 @@ $(TOP)/synth.v: $(TILE)/synth.v FORCE
 		env LEVEL=msm_top BLACK_BOXES=msm_tile VERILOG_FILES="$(top_rtl)" yosys -c flow/synth/synth.tcl,$(TOP)/synth.log)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE)/msm_tile.lef FORCE
-	$(call stage,floorplan-top,$(TOP)/synth.v $(TILE)/msm_tile.lef $(wildcard $(TILE)/msm_tile_*.lib) $(common) $(wildcard flow/msm_top/*.tcl),\
+	$(call stage,floorplan-top,$(TOP)/synth.v $(TILE)/msm_tile.lef $(wildcard $(TILE)/msm_tile_*.lib) $(common) \
+		$(addprefix flow/msm_top/,config.tcl floorplan.tcl pdn.tcl) scripts/measure.tcl,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb FORCE
-	$(call stage,place-top,$< $(common) $(wildcard flow/msm_top/*.tcl) constraints/msm_top.func.sdc,\
+	$(call stage,place-top,$< $(common) $(addprefix flow/msm_top/,config.tcl chains.tcl place.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/place.tcl,$(TOP)/place.log)
 
+$(TOP)/cts.odb: $(TOP)/place.odb FORCE
+	$(call stage,cts-top,$< $(common) $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl) constraints/msm_top.func.sdc,\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/cts.tcl,$(TOP)/cts.log)
+
 $(TOP)/groute.odb: $(TOP)/place.odb FORCE
-	$(call stage,groute-top,$< $(common) $(wildcard flow/msm_top/*.tcl),\
+	$(call stage,groute-top,$< $(common) $(addprefix flow/msm_top/,config.tcl groute.tcl),\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/groute.tcl,$(TOP)/groute.log)
 
 $(TOP)/ir.rpt: $(TOP)/place.odb FORCE
-	$(call stage,ir-top,$< $(common) $(wildcard flow/msm_top/*.tcl) signoff/msm_top.toml,\
+	$(call stage,ir-top,$< $(common) $(addprefix flow/msm_top/,config.tcl ir.tcl) signoff/msm_top.toml,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/ir.tcl,$(TOP)/ir.log)
 
 # Sign-off before routing

@@ -40,6 +40,12 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 buffer_ports -buffer_cell $port_buffer_cell
 repair_design
 estimate_parasitics -placement
+
+# Setup with the scan enable held low
+# The enable is a constant in the functional mode and is timed at 10 ns in shift, so timing it
+# within one clk cycle would only spend repair on a tree that is never that fast.
+set ::flow_scan_free 0
+read_constraints constraints/$level.func.sdc
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Detailed placement
