@@ -20,3 +20,4 @@ ir-top-2,838c31e,placement static IR,59179,9874,52.5,,,,,,,309,2.52,ir-top-2.rst
 place-top-4,838c31e,placement,59179,9874,52.5,-1208,-1956747,,,,2.1,1468,3.05,place-top-4.rst
 groute-top-2,838c31e,global route,59179,9874,52.5,-1247,-2540335,,0,,2.1,164,2.32,place-top-4.rst
 ir-top-3,838c31e,placement static IR,59179,9874,52.5,,,,,,,316,2.53,place-top-4.rst
+place-top-5,b1efb11,placement,60449,,,-333,-109592,,,,4.7,1846,3.05,place-top-5.rst
