@@ -533,11 +533,12 @@ class MsmTop:
         nz = (words[1] >> 16) & 0xFF
         tiles = self.enabled_tiles()
         size = [nx, ny, nz]
-        if axis > 2 or nx < 2 or nx % 2 or ny < 1 or nz < 1 or not tiles:
-            raise ModelError("grid pass outside the specified range")
+        odd = op == OP_RESTRICT and axis <= 2 and size[axis] % (4 if axis == AXIS_X else 2)
+        if axis > 2 or nx < 2 or nx % 2 or ny < 1 or nz < 1 or not tiles or odd:
+            self.error = 1
+            self.log.append({"kind": "error", "words": words})
+            return
         if op == OP_RESTRICT:
-            if size[axis] % (4 if axis == AXIS_X else 2):
-                raise ModelError("restriction needs NX divisible by 4, or an even axis size along y and z")
             size[axis] //= 2
         else:
             size[axis] *= 2
@@ -576,7 +577,9 @@ class MsmTop:
         first = (words[0] >> 8) & 0x7FF
         count = (words[0] >> 20) & 0xFFF
         if not 1 <= count <= GRID_WORDS:
-            raise ModelError("readout count outside 1 to 2,048")
+            self.error = 1
+            self.log.append({"kind": "error", "words": words})
+            return
         values = [self.grid[(first + i) % GRID_WORDS] for i in range(count)]
         if count % 2:
             values.append(0)

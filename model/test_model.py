@@ -216,6 +216,25 @@ def test_errors_consume_nothing():
     assert block.axi_read(STATUS_ADDRESS) == 0x6 and block.ring_read == 2
 
 
+def test_grid_errors_skip():
+    block = configured_block(flat_table(0), tile_en=0x043)
+    send(block, TARGET_GRID, [0x0000000500000003], 7)
+    bad = [grid_descriptor(OP_PROLONG, 3, 0, 64, 2, 1, 1), grid_descriptor(OP_PROLONG, AXIS_X, 0, 64, 3, 1, 1),
+           grid_descriptor(OP_PROLONG, AXIS_Y, 0, 64, 2, 0, 1), grid_descriptor(OP_PROLONG, AXIS_Z, 0, 64, 2, 1, 0),
+           grid_descriptor(OP_RESTRICT, AXIS_X, 0, 64, 6, 1, 1), grid_descriptor(OP_RESTRICT, AXIS_Y, 0, 64, 2, 3, 1),
+           grid_descriptor(OP_RESTRICT, AXIS_Z, 0, 64, 2, 1, 5), readout_descriptor(0, 0),
+           readout_descriptor(0, 2049)]
+    for words in bad:
+        block.axi_write(STATUS_ADDRESS, 0x6)
+        send(block, TARGET_DESCRIPTOR, words)
+        assert block.axi_read(STATUS_ADDRESS) == 0x6 and block.log[-1]["kind"] == "error"
+    assert block.grid[64] == 0
+
+    block.axi_write(TILE_EN_ADDRESS, 0)
+    send(block, TARGET_DESCRIPTOR, grid_descriptor(OP_PROLONG, AXIS_X, 7, 64, 2, 1, 1))
+    assert block.log[-1]["kind"] == "error" and block.grid[64] == 0
+
+
 def test_table_index_and_counters():
     block = MsmTop()
     block.axi_write(TABLE_INDEX_ADDRESS, 5)

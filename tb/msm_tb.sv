@@ -395,7 +395,7 @@ module msm_tb;
         grid_words_pending += words;
       end
       4'd3: begin
-        if (readouts_parsed < READOUT_DEPTH) begin
+        if (readouts_parsed < READOUT_DEPTH && descriptor[0][31:20] != 0 && descriptor[0][31:20] <= 2048) begin
           readout_beats[readouts_parsed] = (int'(descriptor[0][31:20]) + 1) / 2;
           readout_grid_words[readouts_parsed] = grid_words_pending;
           readout_grid_start[readouts_parsed] = grid_start_pending;
@@ -976,6 +976,15 @@ module msm_tb;
   int records_checked = 0;
   logic [31:0] own_mask = '0;
 
+  // A restriction along x of 32 x 4 x 4 points, about 300 cycles, to run while the configuration is written
+  task automatic masked_grid_pass();
+    send_fill_beat(fill_header(1, 1536, 256));
+    for (int i = 0; i < 128; i++) send_fill_beat({random_word(), random_word(), random_word(), random_word()});
+    send_fill_beat(fill_header(2, 0, 4));
+    send_fill_beat(grid_descriptor(0, 0, 1536, 1792, '{32, 4, 4}));
+    send_fill_beat('0);
+  endtask
+
   task automatic load_own_config();
     logic [31:0] tile_enable;
     logic [4:0] index;
@@ -984,14 +993,13 @@ module msm_tb;
     int pick;
     longint r2;
     longint cutoff;
+    int first_segment;
     logic [63:0] home;
 
     tile_enable = shadow_tile_en;
     index = shadow_index;
-    write_register(ADDR_TILE_EN, own_mask, next_phase());
-    write_register(ADDR_TABLE_INDEX, 0, next_phase());
-    for (int i = 0; i < 32; i++) write_register(ADDR_TABLE_DATA, own_config == OWN_RANDOM ? random_word() : 0, next_phase());
-
+    shift = int'(shadow_shift);
+    cutoff = longint'(shadow_cutoff);
     if (own_config == OWN_RANDOM && passes_pending > 0) begin
       shift = random_range(11, 13);
       home = ring_words[ring_read];
@@ -1018,12 +1026,23 @@ module msm_tb;
         end
         pick = random_range(0, candidates - 1);
       end
-      write_register(ADDR_SEG_SHIFT, shift, next_phase());
-      write_register(ADDR_CUTOFF, cutoff[31:0], next_phase());
     end
 
+    // The tiles take the partial mask when the grid pass starts. Everything written while it runs waits for
+    // its end, so the first table entry, the cutoff and the shift reach the tiles in consecutive cycles. The
+    // first entry is the segment of the cutoff, which the pairs just inside it use in every tile.
+    first_segment = int'((cutoff << 4) >> (shift + 16)) % 16;
+    write_register(ADDR_TILE_EN, own_mask, next_phase());
+    masked_grid_pass();
+    repeat (40) step();
+    write_register(ADDR_SEG_SHIFT, shift, next_phase());
+    write_register(ADDR_CUTOFF, cutoff[31:0], next_phase());
+    write_register(ADDR_TABLE_INDEX, 2 * first_segment, next_phase());
+    for (int i = 0; i < 32; i++) write_register(ADDR_TABLE_DATA, own_config == OWN_RANDOM ? random_word() : 0, next_phase());
     write_register(ADDR_TABLE_INDEX, 32'(index), next_phase());
     write_register(ADDR_TILE_EN, tile_enable, next_phase());
+    wait_not_busy("the bench's grid pass under a partial mask");
+    write_register(ADDR_STATUS, 32'h2, next_phase());
   endtask
 
   // Finds the phase's passes, loads the bench's own configuration if asked, and checks or replaces the
@@ -1534,6 +1553,31 @@ module msm_tb;
     return header;
   endfunction
 
+  // Words 0 and 1 of a grid pass descriptor, as one fill beat
+  function automatic logic [127:0] grid_descriptor(input int op, input int axis, input int source,
+                                                   input int destination, input int size [3]);
+    logic [127:0] beat;
+    beat = '0;
+    beat[3:0] = 4'd2;
+    beat[4] = 1'(op);
+    beat[6:5] = 2'(axis);
+    beat[18:8] = 11'(source);
+    beat[30:20] = 11'(destination);
+    beat[71:64] = 8'(size[0]);
+    beat[79:72] = 8'(size[1]);
+    beat[87:80] = 8'(size[2]);
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] readout_descriptor(input int first, input int count);
+    logic [127:0] beat;
+    beat = '0;
+    beat[3:0] = 4'd3;
+    beat[18:8] = 11'(first);
+    beat[31:20] = 12'(count);
+    return beat;
+  endfunction
+
   function automatic int point_index(input int base, input int nx, input int ny, input int x, input int y, input int z);
     return 2 * ((base + (z * ny + y) * (nx / 2) + x / 2) % 2048) + x % 2;
   endfunction
@@ -1617,6 +1661,8 @@ module msm_tb;
     end
   endtask
 
+  bit masks_changing = 1'b0;
+
   task automatic run_grid_sequence(input int passes);
     int size [3];
     int out_size [3];
@@ -1628,9 +1674,10 @@ module msm_tb;
     int out_words;
     int lanes;
     bit chain;
-    logic [63:0] word0;
-    logic [63:0] word1;
-    logic [127:0] descriptors [64];
+    int tail;
+    int first;
+    int count;
+    logic [127:0] descriptors [128];
     int descriptor_beats;
     logic [31:0] mask;
 
@@ -1685,42 +1732,30 @@ module msm_tb;
       else destination = random_range(0, 1024 - out_words);
 
       grid_pass_copy(op, axis, source, destination, size);
-      word0 = '0;
-      word0[3:0] = 4'd2;
-      word0[4] = 1'(op);
-      word0[6:5] = 2'(axis);
-      word0[18:8] = 11'(source);
-      word0[30:20] = 11'(destination);
-      word1 = '0;
-      word1[7:0] = 8'(size[0]);
-      word1[15:8] = 8'(size[1]);
-      word1[23:16] = 8'(size[2]);
-      descriptors[descriptor_beats] = {word1, word0};
+      descriptors[descriptor_beats] = grid_descriptor(op, axis, source, destination, size);
       descriptors[descriptor_beats + 1] = '0;
       descriptor_beats += 2;
       $display("grid pass %0d: op %0d axis %0d, %0d x %0d x %0d from word %0d to word %0d", p, op, axis,
                size[0], size[1], size[2], source, destination);
 
-      // A readout of the destination after every pass but a chained one
+      // A readout of the destination after every pass but a chained one, its last words first: they are the
+      // last to be written back
       chain = 1'b1;
       if (random_range(0, 2) != 0 || p == passes - 1) begin
-        word0 = '0;
-        word0[3:0] = 4'd3;
-        word0[18:8] = 11'(destination);
-        word0[31:20] = 12'(out_words);
-        descriptors[descriptor_beats] = {64'h0, word0};
-        descriptors[descriptor_beats + 1] = '0;
-        descriptor_beats += 2;
-        push_readout(destination, out_words);
+        tail = (out_words < 2) ? out_words : 2;
+        for (int r = 0; r < 2; r++) begin
+          first = (r == 0) ? (destination + out_words - tail) % 2048 : destination;
+          count = (r == 0) ? tail : out_words;
+          descriptors[descriptor_beats] = readout_descriptor(first, count);
+          descriptors[descriptor_beats + 1] = '0;
+          descriptor_beats += 2;
+          push_readout(first, count);
+        end
       end
     end
 
     // A readout with an odd count that wraps past the last word
-    word0 = '0;
-    word0[3:0] = 4'd3;
-    word0[18:8] = 11'd2041;
-    word0[31:20] = 12'd15;
-    descriptors[descriptor_beats] = {64'h0, word0};
+    descriptors[descriptor_beats] = readout_descriptor(2041, 15);
     descriptors[descriptor_beats + 1] = '0;
     descriptor_beats += 2;
     push_readout(2041, 15);
@@ -1728,9 +1763,28 @@ module msm_tb;
     push_beat(fill_header(2, 0, 2 * descriptor_beats));
     for (int i = 0; i < descriptor_beats; i++) push_beat(descriptors[i]);
     push_line(LINE_END, '0);
+
+    // Grid results do not depend on which tiles work the lines, so TILE_EN changes at random while the
+    // descriptors run, and each change waits for the grid pass before it
+    masks_changing = 1'b1;
+    fork
+      begin
+        logic [31:0] next_mask;
+        while (fill_accepted < built_beats - descriptor_beats && !phase_done) step();
+        for (int i = 0; i < 4 && !phase_done; i++) begin
+          repeat (random_range(50, 400)) step();
+          next_mask = random_word() & ((32'h1 << tile_count) - 1);
+          if (next_mask == 0) next_mask = 32'h1 << random_range(0, tile_count - 1);
+          write_register(ADDR_TILE_EN, next_mask, next_phase());
+        end
+        masks_changing = 1'b0;
+      end
+    join_none
     run_built_phase("the bench's grid passes", built_beats, built_lines - 1);
+    while (masks_changing) step();
     write_register(ADDR_TILE_EN, (32'h1 << tile_count) - 1, next_phase());
-    $display("bench grid passes: bit-exact over tiles %h, %0d result beats", mask, results_seen);
+    $display("bench grid passes: bit-exact over tiles %h and then four random masks, %0d result beats", mask,
+             results_seen);
   endtask
 
   // A phase whose fill and expected results the bench has built in fill_mem and expect_mem
