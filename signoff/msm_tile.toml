@@ -45,3 +45,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The tile is tested where it stands in msm_top, whose banks need the SRAM model
 [[macro]]
 name = "fakeram_256x64"
+
+# Power runs
+# make power-runs checks power again with power_run set to idle and quarterload, each over the
+# window that the bench prints for its run.
+[vars]
+power_run = "workload"
+
+[power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"

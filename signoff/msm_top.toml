@@ -23,9 +23,18 @@ lef = "build/msm_tile/msm_tile.lef"
 gds = "build/msm_tile/msm_tile.gds"
 lib = { slow = "build/msm_tile/msm_tile_SS.lib", typical = "build/msm_tile/msm_tile_TT.lib", fast = "build/msm_tile/msm_tile_FF.lib" }
 
+# Power runs
+# make power-runs checks power again with power_run set to idle and quarterload, each over the
+# window that the bench prints for its run.
+[vars]
+power_run = "workload"
+
 # Bump feed points, written by flow/msm_top/bumps.tcl: each rail's pads on a
 # 50 um lattice, fed at the M8 and M9 strap crossings under each 16 um pad
 [power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"
 sources.VDD = [
   ["M9", 39.080, 39.080],
   ["M9", 39.080, 47.080],
