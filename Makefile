@@ -140,6 +140,89 @@ checks-top: $(TOP)/place.odb $(TOP)/floorplan.odb $(TILE)/place.odb
 	env DATABASE=$(TOP)/place.odb BLOCK_DATABASE=$(TILE)/place.odb CONFIG=flow/msm_top/config.tcl \
 		LIMITS=signoff/msm_top.limits.toml $(OPENROAD) scripts/check_floorplan.tcl
 
+# Own checks
+# Scan shift, four-state reset, flat timing and power ratios, for what the sign-off command does
+# not measure. Each input is a variable, so that a check can also run on an earlier netlist.
+.PHONY: own-checks scan-tile scan-top reset-check flat-timing power-runs power-ratios signoff
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/asap7_cells.v
+KIT_EMPTY := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_TILE ?= $(TILE)/final.v
+SCAN_TOP ?= $(TOP)/final.v
+RESET_TILE ?= $(TILE)/synth.v
+FLAT_TILE ?= build/signoff/msm_tile/layout/final.v
+FLAT_TOP ?= build/signoff/msm_top/layout/final.v
+POWER := build/signoff-power
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	mkdir -p $(CHECKS)
+	env OUT=$@ yosys -q -c scripts/cell_models.tcl
+
+scan-tile: $(CELL_MODELS)
+	python3 scripts/scan_shift.py $(SCAN_TILE) --chains 4 --threads $(THREADS) --out $(CHECKS)/scan-tile \
+		--models $(CELL_MODELS) tb/tile/icg_model.v $(KIT_EMPTY)
+
+scan-top: $(CELL_MODELS)
+	python3 scripts/scan_shift.py $(SCAN_TOP) $(SCAN_TILE) --chains 16 --threads $(THREADS) --out $(CHECKS)/scan-top \
+		--models $(CELL_MODELS) tb/tile/icg_model.v tb/top/sram_model.v $(KIT_EMPTY)
+
+reset-check: $(CELL_MODELS)
+	env TILE_NETLIST=$(RESET_TILE) CELLS=$(CELL_MODELS) OUT=$(CHECKS)/reset scripts/reset_check.sh
+
+flat-timing:
+	env TOP_NETLIST=$(FLAT_TOP) TILE_NETLIST=$(FLAT_TILE) OUT=$(CHECKS)/flat-timing \
+		TOP_SPEF=build/signoff/msm_top/parasitics/%s.spef TILE_SPEF=build/signoff/msm_tile/parasitics/%s.spef \
+		sta -no_init -exit scripts/flat_timing.tcl
+
+# The workload's power comes from each level's whole sign-off run, the idle and quarter-load
+# power from a power check alone on the same layout.
+power-runs:
+	@failed=0; \
+	for level in msm_tile msm_top; do \
+		for run in idle quarterload; do \
+			$(SIGNOFF) signoff/$$level.toml --only power -D power_run=$$run --out $(POWER)/$$level-$$run \
+				|| failed=$$((failed + 1)); \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+power-ratios:
+	python3 scripts/power_ratios.py --tiles 12 --quarter-tiles 3 \
+		--top-workload build/signoff/msm_top/report.json --tile-workload build/signoff/msm_tile/report.json \
+		--top-idle $(POWER)/msm_top-idle/report.json --tile-idle $(POWER)/msm_tile-idle/report.json \
+		--top-quarterload $(POWER)/msm_top-quarterload/report.json \
+		--tile-quarterload $(POWER)/msm_tile-quarterload/report.json
+
+OWN_CHECKS = scan-tile scan-top reset-check flat-timing power-runs power-ratios
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Full sign-off
+# Rebuilds both levels to GDS, with the tile's views from its final layout, runs the sign-off
+# command on the tile and then the top, and then the own checks. It takes hours and runs outside CI.
+SIGNOFF_STEPS = \
+	"$(MAKE) $(TILE)/final.gds" \
+	"$(MAKE) abstract-tile ABSTRACT_SOURCE=$(TILE)/final.odb" \
+	"$(MAKE) $(TOP)/final.gds" \
+	"$(SIGNOFF) signoff/msm_tile.toml" \
+	"$(SIGNOFF) signoff/msm_top.toml" \
+	"$(MAKE) own-checks"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$$step || { failed=$$((failed + 1)); echo "signoff: failed: $$step"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
 # Continuous integration
 # The tile runs through global placement and scan stitching, then the flow's settings and the
 # early sign-off are checked on that database.
