@@ -1,6 +1,7 @@
 // Smoke test of msm_top: register access, a grid fill and readout, a
-// restriction along x checked against the stencil, and a short pass whose
-// force records are checked for count, tile and slot.
+// restriction along x checked against the stencil, restrictions along x and
+// y in turn, and a short pass whose force records are checked for count, tile
+// and slot.
 `timescale 1ns/1ps
 
 module top_smoke;
@@ -206,6 +207,22 @@ module top_smoke;
       check(results[0][31:0] == 32'(restricted(fine, 0)) && results[0][63:32] == 32'(restricted(fine, 1))
             && results[0][127:64] == 64'd0, $sformatf("restriction gives %h", results[0]));
     end
+    results.delete();
+
+    // Restriction along x and then along y of a 4 x 4 x 2 region, which
+    // must finish and read out
+    send(header(1, 300, 16));
+    for (int i = 0; i < 16; i += 2) send({64'(i * 77 + 5), 64'(i * 31 + 9)});
+    send(header(2, 0, 4));
+    send({64'd4 | (64'd4 << 8) | (64'd2 << 16), 64'(2) | (64'd300 << 8) | (64'd400 << 20)});
+    send(128'd0);
+    send(header(2, 0, 4));
+    send({64'd2 | (64'd4 << 8) | (64'd2 << 16), 64'(2) | (64'd1 << 5) | (64'd400 << 8) | (64'd500 << 20)});
+    send(128'd0);
+    send(header(2, 0, 4));
+    send({64'd0, 64'(3) | (64'd500 << 8) | (64'd4 << 20)});
+    send(128'd0);
+    wait_results(2);
     results.delete();
 
     $display("smoke: restriction done at cycle %0d", cycle);
