@@ -61,7 +61,9 @@ module top_col #(
   logic        pop_south_q;
   logic        link_clk;
   logic [1:0]  queue_pop;
-  logic [64:0] queue_head [2];
+  logic [64:0] queue_word [2][8];
+  logic [7:0]  queue_read [2];
+  logic [64:0] link_word;
 
   // Reset, stall and enables, never gated
   always_ff @(posedge clk) begin
@@ -135,8 +137,18 @@ module top_col #(
     end
     pop_south_q <= pop_south;
     link_south <= pop_south_q;
-    link_grid <= pop_south_q ? queue_head[1][64] : queue_head[0][64];
-    link_data <= pop_south_q ? queue_head[1][63:0] : queue_head[0][63:0];
+    link_grid <= link_word[64];
+    link_data <= link_word[63:0];
+  end
+
+  // The pulled word, picked by one-hot read pointers from both queues
+  always_comb begin
+    link_word = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 8; i++) begin
+        link_word = link_word | ({65{queue_read[t][i] & (pop_south_q == t[0])}} & queue_word[t][i]);
+      end
+    end
   end
 
   assign queue_pop[0] = pop_q & ~pop_south_q;
@@ -200,9 +212,8 @@ module top_col #(
     end
 
     // Result queue, eight words, EMPTY words return their credit at once
-    logic [64:0] queue [8];
-    logic [2:0]  queue_write_ptr;
-    logic [2:0]  queue_read_ptr;
+    logic [7:0]  queue_write_ptr;
+    logic [7:0]  queue_read_ptr;
     logic        queue_write;
     logic        empty_word;
     logic [1:0]  credits_owed;
@@ -214,13 +225,13 @@ module top_col #(
     assign queue_write = rs_valid[t] & (rs_kind[t] != KIND_EMPTY);
     assign empty_word = rs_valid[t] & (rs_kind[t] == KIND_EMPTY);
     assign credits_total = {1'b0, credits_owed} + {2'd0, queue_pop[t]} + {2'd0, empty_word};
-    assign queue_head[t] = queue[queue_read_ptr];
+    assign queue_read[t] = queue_read_ptr;
     assign rs_credit[t] = credit;
 
     for (genvar i = 0; i < 8; i++) begin : g_entry
       msm_icg u_gate_entry (
         .clk         (clk),
-        .enable      (queue_write & (queue_write_ptr == i[2:0]) | ~rst_n),
+        .enable      (queue_write & queue_write_ptr[i] | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (queue_clk[i])
       );
@@ -231,7 +242,7 @@ module top_col #(
         word <= {rs_kind[t] == KIND_GRID, rs_data[t]};
       end
 
-      assign queue[i] = word;
+      assign queue_word[t][i] = word;
     end
 
     msm_icg u_gate_queue_control (
@@ -243,16 +254,16 @@ module top_col #(
 
     always_ff @(posedge queue_control_clk) begin
       if (!rst_n) begin
-        queue_write_ptr <= 3'd0;
-        queue_read_ptr <= 3'd0;
+        queue_write_ptr <= 8'd1;
+        queue_read_ptr <= 8'd1;
         credits_owed <= 2'd0;
         credit <= 1'b0;
       end else begin
         if (queue_write) begin
-          queue_write_ptr <= queue_write_ptr + 3'd1;
+          queue_write_ptr <= {queue_write_ptr[6:0], queue_write_ptr[7]};
         end
         if (queue_pop[t]) begin
-          queue_read_ptr <= queue_read_ptr + 3'd1;
+          queue_read_ptr <= {queue_read_ptr[6:0], queue_read_ptr[7]};
         end
         credit <= credits_total != 3'd0;
         credits_owed <= (credits_total != 3'd0) ? 2'(credits_total - 3'd1) : 2'd0;
