@@ -91,7 +91,7 @@ module top_fill (
   // Descriptor queue
   logic [175:0] entry [QUEUE_DEPTH];
   logic [2:0]   part_write [QUEUE_DEPTH];
-  logic [2:0]   queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_head;
   logic [2:0]   queue_tail;
   logic [3:0]   queue_count;
   logic [1:0]   write_parity;
@@ -312,7 +312,7 @@ module top_fill (
   // Descriptor queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 3'd0;
+      queue_head <= QUEUE_DEPTH'(1);
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
@@ -320,9 +320,15 @@ module top_fill (
         queue_tail <= queue_tail + 3'd1;
       end
       if (head_pop) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
       end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, head_pop};
+      // The pop comes late in the cycle, so it only picks among counts formed
+      // ahead of it
+      if (queue_push && !head_pop) begin
+        queue_count <= queue_count + 4'd1;
+      end else if (head_pop && !queue_push) begin
+        queue_count <= queue_count - 4'd1;
+      end
     end
   end
 
@@ -371,6 +377,12 @@ module top_fill (
   end
 
   assign head_valid = queue_count != 4'd0;
-  assign head = entry[queue_head];
+  // The head pointer is one-hot, so the head is an AND-OR of the entries
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head = head | ({176{queue_head[i]}} & entry[i]);
+    end
+  end
 
 endmodule
