@@ -52,7 +52,7 @@ module top_bank #(
   logic [7:0]             grid_write_next;
   logic [7:0][7:0]        grid_address_next;
   logic [SOURCES-1:0]     grid_source_next [8];
-  logic [SOURCES-1:0]     grid_source [8];
+  logic [SOURCES-1:0]     grid_source_n [8];
   logic                   atom_clk;
   logic                   grid_clk;
 
@@ -98,38 +98,29 @@ module top_bank #(
     assign atom_data[b] = b[0] ? fill_odd : fill_even;
   end
 
-  // Grid banks. Reads never take a bank that a write-back holds, so the read,
-  // the latest signal, picks last.
+  // Grid banks. The write-backs of a cycle take distinct banks, fill keeps
+  // off them, and reads keep off both, so the writes are flat AND-ORs and
+  // the read, the latest signal, picks last.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      grid_enable_next[b] = 1'b0;
-      grid_write_next[b] = 1'b0;
-      grid_address_next[b] = 8'd0;
-      grid_source_next[b] = '0;
+      logic [SOURCES-1:0] hit;
+      logic [7:0]         write_row;
+      write_row = 8'd0;
+      hit[COLUMNS] = 1'b0;
       for (int j = 0; j < 2; j++) begin
         if (grid_write[j] && grid_write_bank[j] == b[2:0]) begin
-          grid_enable_next[b] = 1'b1;
-          grid_write_next[b] = 1'b1;
-          grid_address_next[b] = grid_write_row[j];
-          grid_source_next[b] = '0;
-          grid_source_next[b][COLUMNS] = 1'b1;
+          hit[COLUMNS] = 1'b1;
+          write_row = write_row | grid_write_row[j];
         end
       end
       for (int c = 0; c < COLUMNS; c++) begin
-        if (writeback[c] && writeback_bank[c] == b[2:0]) begin
-          grid_enable_next[b] = 1'b1;
-          grid_write_next[b] = 1'b1;
-          grid_address_next[b] = writeback_row[c];
-          grid_source_next[b] = '0;
-          grid_source_next[b][c] = 1'b1;
-        end
+        hit[c] = writeback[c] & (writeback_bank[c] == b[2:0]);
+        write_row = write_row | ({8{hit[c]}} & writeback_row[c]);
       end
-      if (grid_read[b]) begin
-        grid_enable_next[b] = 1'b1;
-        grid_write_next[b] = 1'b0;
-        grid_address_next[b] = grid_read_row[b];
-        grid_source_next[b] = '0;
-      end
+      grid_enable_next[b] = grid_read[b] | (hit != '0);
+      grid_write_next[b] = ~grid_read[b] & (hit != '0);
+      grid_address_next[b] = grid_read[b] ? grid_read_row[b] : write_row;
+      grid_source_next[b] = grid_read[b] ? '0 : hit;
     end
   end
 
@@ -150,17 +141,19 @@ module top_bank #(
     end
     grid_address <= grid_address_next;
     for (int b = 0; b < 8; b++) begin
-      grid_source[b] <= grid_source_next[b];
+      grid_source_n[b] <= ~grid_source_next[b];
     end
   end
 
+  // The kit's flops have only an inverted output, so the source selects are
+  // stored inverted and reach the data pick without an inverter.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       grid_data[b] = 64'd0;
       for (int c = 0; c < COLUMNS; c++) begin
-        grid_data[b] = grid_data[b] | ({64{grid_source[b][c]}} & writeback_data[c]);
+        grid_data[b] = grid_data[b] | ({64{~grid_source_n[b][c]}} & writeback_data[c]);
       end
-      grid_data[b] = grid_data[b] | ({64{grid_source[b][COLUMNS]}} & (b[0] ? fill_odd : fill_even));
+      grid_data[b] = grid_data[b] | ({64{~grid_source_n[b][COLUMNS]}} & (b[0] ? fill_odd : fill_even));
     end
   end
 
