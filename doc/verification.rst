@@ -339,3 +339,130 @@ The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over three passes
 and their waits, so they bound the pass rate from below, but the gap is too
 large to be latency alone.
+
+Own checks
+----------
+
+The sign-off command does not trace scan chains, simulate in four states,
+time the two levels flat or compare power runs, so four short scripts of our
+own cover these. ``make own-checks`` runs them all, and ``make signoff`` runs
+them after the sign-off command has run on the tile and the top. Each
+prints one line for every miss, ends on PASS or FAIL, and exits non-zero on a
+miss. A missing file, a netlist or report that cannot be read, a compile error
+and a crash all count as misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Fails when
+   * - ``scan-tile``, ``scan-top``
+     - ``scripts/scan_shift.py``
+     - ``final.v`` of the tile, and of the top with the tile's
+     - a chain breaks, forks, changes clock or misses a scan flop, or the
+       bits shifted out differ from those shifted in
+   * - ``reset-check``
+     - ``scripts/reset_check.sh`` with ``tb/reset/``
+     - the RTL, and the tile's ``synth.v``
+     - a control output is unknown after the resets, or a run does not
+       compile or finish
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - both levels' final netlists and SPEF from their sign-off runs
+     - setup or hold slack is negative in a mode at a corner, a net is not
+       annotated, or a file is missing
+   * - ``power-runs``, ``power-ratios``
+     - ``scripts/power_ratios.py``
+     - ``report.json`` of six power checks
+     - idle power is above 15% or quarter-load power above 40% of full load,
+       or a figure is missing
+
+Every input is a make variable (``SCAN_TILE``, ``SCAN_TOP``, ``RESET_TILE``,
+``FLAT_TILE``, ``FLAT_TOP``), so a check can also run on an earlier netlist,
+for example ``make scan-tile SCAN_TILE=build/msm_tile/place.v``. The gate
+simulations take their cells from the kit's Liberty, which
+``scripts/cell_models.tcl`` turns into Verilog models with Yosys. The clock
+gate has no function in Liberty, so it comes from ``tb/tile/icg_model.v``, and
+the SRAM from ``tb/top/sram_model.v``.
+
+Scan shift
+~~~~~~~~~~
+
+The script reads the netlists and follows each chain from ``scan_in[k]``
+through buffers, inverters and scan flops (SI to QN) to ``scan_out[k]``. At
+the top it enters a tile at its ``scan_in[j]`` pin and goes on at its
+``scan_out[j]``, counting the tile's chain j as traced in the tile's netlist.
+This gives each chain's length, whether it inverts (``SDFHx1`` has only QN,
+so every flop inverts) and the clock port behind its flops. Every scan flop
+must be on exactly one chain, and each chain on one clock port.
+
+It then shifts a random pattern through all chains at once in Verilator, with
+``scan_en`` high and both clocks together, for the longest chain plus 256
+cycles. From the bits alone it finds the delay and inversion at which the
+last 256 bits out equal the bits in, and that must equal the traced length and
+inversion. Every bit after the chain's length must be right. The top's tiles
+are built once as a hierarchical block of Verilator, since a flat build of
+twelve tiles had not finished after half an hour.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+Two small benches drive the resets at their minimum lengths from power-up,
+when every register is unknown. In ``reset_top_tb`` both resets end together
+at an ``axi_clk`` edge, ``rst_n`` after 8 ``clk`` edges and
+``s_axi_aresetn`` after 2 ``axi_clk`` edges. The bench then reads ``ID``,
+``TILE_EN`` and ``STATUS``, sets ``TILE_EN`` to 0, and applies
+``s_axi_aresetn`` alone, ``rst_n`` alone and both together, with reads after
+each. ``reset_tile_tb`` holds ``rst_n`` low for 8 ``clk`` edges with
+``tile_en`` high and, in a second run, low, sends a PASS_END and resets once
+more during a stall. A tile with ``tile_en`` low must stay silent, and an
+enabled one must answer with exactly one EMPTY word.
+
+From the cycle after the first release, every falling ``clk`` edge checks
+that these outputs are 0 or 1: ``fill_ready``, ``res_valid``, the AXI
+``ready`` and ``valid`` outputs and ``rs_valid``. ``res_data``,
+``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``, ``rs_last``, ``rs_kind``
+and ``rs_data`` are checked in the cycles where their valid is high.
+``scan_out`` is checked in the RTL, where it is tied low, and ``east_out``
+once ``east_in`` has been known for three cycles.
+
+The script runs six configurations: the tile's RTL and its synthesized
+netlist, each with ``tile_en`` high and low, and the top's RTL with the
+tiles' RTL and with the tile's netlist in every tile. Icarus 13 cannot read
+the tile's RTL. It rejects assignments of whole unpacked arrays, such as
+``level_rows = rows`` in ``tile_csa.sv``, ``dk5 <= dk4`` in
+``tile_force.sv``, ``dk1 <= delta`` in ``tile_pair.sv`` and
+``force_sum <= acc_next`` and ``assign acc[i] = force_sum`` in
+``tile_accum.sv``. The three configurations that read it therefore fail,
+and the tile is judged in four states on its netlist only.
+
+Flat timing
+~~~~~~~~~~~
+
+``sta`` reads the kit's Liberty of one corner, the tile's netlist and the
+top's, links ``msm_top`` with every ``msm_tile`` instance as the tile's
+netlist, and reads the top's SPEF and the tile's SPEF once for each instance
+with ``read_spef -path``. Each mode (``func``, ``shift``) at each corner (SS
+with the slow Liberty, FF with the fast) runs in a session of its own, as in
+the sign-off command, and the script reports setup and hold WNS and TNS for
+each. The SRAM has only its typical view, which both corners read. Note that
+the SDC's port budgets here count from the mean clock arrival over the
+registers of both levels, not the top's alone.
+
+Power ratios
+~~~~~~~~~~~~
+
+The power check of the sign-off command measures one run. The configurations
+take the run from ``power_run`` (``workload`` by default), and each run is
+measured over the window that the bench prints for it (``workload_start_ns``
+to ``workload_end_ns`` and alike). ``make power-runs`` repeats the power check
+of both levels with ``-D power_run=idle`` and ``quarterload``, each into its
+own folder under ``build/signoff-power/``. The script takes standard-cell
+power as ``power_mw`` less ``macro_power_mw`` and ``pad_power_mw``, which
+leaves out the SRAMs and, at the top, the tiles. It adds the tiles from the
+tile's runs, which follow tile 0. In the quarter-load run tile 0 is one of the
+three active tiles, so the block's figure counts three tiles at tile 0's
+quarter-load power and nine at its idle power. That is an estimate, since an
+idle tile of the quarter-load run is not measured directly.
