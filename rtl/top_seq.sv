@@ -95,8 +95,9 @@ module top_seq #(
   logic [7:0]   head_nz;
   logic [11:0]  head_words;
   logic [10:0]  head_neighbors;
-  logic [9:0]   partial_next [3];
-  logic [9:0]   partial [3];
+  logic [7:0]   partial_next [9];
+  logic [7:0]   partial [9];
+  logic [9:0]   group_sum [3];
   logic [6:0]   limit1;
   logic [6:0]   limit2;
   logic [6:0]   limit3;
@@ -106,6 +107,7 @@ module top_seq #(
   logic         head_readout_error;
   logic [1:0]   head_period;
   logic         head_fresh;
+  logic         mask_same;
   logic         head_ready;
   logic [1:0]   info_kind;
   logic         info_pass_error;
@@ -118,6 +120,7 @@ module top_seq #(
   logic [1:0]   mode;
   logic [4:0]   rebuild_index;
   logic [4:0]   rebuild_count;
+  logic [3:0]   rank_table [NUM_TILES];
   logic         last_pass;
   logic         control_clk;
 
@@ -188,6 +191,7 @@ module top_seq #(
   // Decisions
   logic         queue_room;
   logic         tiles_idle;
+  logic         tiles_idle_now;
   logic         block_idle;
   logic         config_push;
   logic         start_pass;
@@ -195,6 +199,9 @@ module top_seq #(
   logic         start_engine;
   logic         skip_error;
   logic         read_neighbor;
+  logic         want_neighbor;
+  logic         want_pass_end;
+  logic         want_home;
   logic         read_home;
   logic         push_pass_end;
   logic         cell_advance;
@@ -220,18 +227,17 @@ module top_seq #(
   assign head_nz = head[83:76];
   assign head_words = head[27:16];
 
-  // The neighbor count of the current pass, from its counts register in two
-  // steps: three sums of nine cells, then their total
+  // The neighbor count of the current pass, from its counts register in three
+  // steps of three-way sums: nine sums of three cells, three of three, then
+  // the total
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      partial_next[g] = 10'd0;
-      for (int k = 0; k < 9; k++) begin
-        partial_next[g] = partial_next[g] + {4'd0, cur_counts[6*(9*g + k) +: 6]};
-      end
+    for (int g = 0; g < 9; g++) begin
+      partial_next[g] = {2'd0, cur_counts[18*g +: 6]} + {2'd0, cur_counts[18*g + 6 +: 6]}
+                      + {2'd0, cur_counts[18*g + 12 +: 6]};
     end
   end
 
-  assign head_neighbors = {1'b0, partial[0]} + {1'b0, partial[1]} + {1'b0, partial[2]};
+  assign head_neighbors = {1'b0, group_sum[0]} + {1'b0, group_sum[1]} + {1'b0, group_sum[2]};
 
   assign limit1 = {2'd0, enabled_count};
   assign limit2 = {1'b0, enabled_count, 1'b0};
@@ -245,6 +251,12 @@ module top_seq #(
                          | (~head_op & (head_axis == 2'd1) & head_ny[0])
                          | (~head_op & (head_axis == 2'd2) & head_nz[0]);
   assign head_readout_error = (head_words == 12'd0) | (head_words > 12'd2048);
+
+  // TILE_EN against the mask in use, registered like the head's decode, so
+  // a write takes effect one cycle later
+  always_ff @(posedge clk) begin
+    mask_same <= tile_enable == tile_en;
+  end
 
   // The head's decode is registered, so a descriptor starts one cycle after
   // it reaches the head of the queue.
@@ -266,8 +278,23 @@ module top_seq #(
 
   // Barriers
   assign drains_closed = drain_open == '0;
-  assign tiles_idle = (queue_count == 3'd0) & drains_closed & ~cur_active & (loader != LOADER_LOAD) & ~engine_busy;
-  assign block_idle = tiles_idle & collect_drained & ~next_claimed & (loader == LOADER_READY);
+  // The idle conditions are registered for the clock. Only the sequencer's
+  // own starts, claims and pushes make the block busy, and one of those in a
+  // cycle holds them low in the next, so they are never early.
+  assign tiles_idle_now = (queue_count == 3'd0) & drains_closed & ~cur_active & (loader != LOADER_LOAD)
+                        & ~engine_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tiles_idle <= 1'b0;
+      block_idle <= 1'b0;
+    end else begin
+      tiles_idle <= tiles_idle_now & ~head_pop & ~claim_next & ~start_cur_load & ~push;
+      block_idle <= tiles_idle_now & collect_drained & ~next_claimed & (loader == LOADER_READY)
+                  & ~head_pop & ~claim_next & ~start_cur_load & ~push;
+    end
+  end
+
   assign queue_room = (queue_count != 3'd4) | issue;
 
   // Descriptor starts
@@ -279,11 +306,11 @@ module top_seq #(
     skip_error = 1'b0;
     if (mode == MODE_RUN && !cur_active) begin
       if (table_pending || cutoff_pending || shift_pending) begin
-        config_push = tiles_idle & queue_room;
+        config_push = tiles_idle;
       end else if (head_ready && run) begin
         if (next_claimed) begin
           start_claimed = 1'b1;
-        end else if (tile_enable == tile_en) begin
+        end else if (mask_same) begin
           case (info_kind)
             KIND_PASS: begin
               if (info_pass_error) begin
@@ -328,7 +355,19 @@ module top_seq #(
   // last cycle's home read; the write pointer only grows, so this never
   // overstates them.
   assign used_words = ring_write - ring_release;
-  assign nb_available = ring_write != nb_ptr;
+
+  // Neighbor words ahead of the neighbor pointer, registered from this
+  // cycle's pointers and read. A cycle that may load the pointer anew
+  // leaves none for the next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nb_available <= 1'b0;
+    end else if (read_neighbor) begin
+      nb_available <= ring_write != nb_ptr + 11'd1;
+    end else begin
+      nb_available <= (ring_write != nb_ptr) & ~start_claimed & ~loader_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,14 +382,19 @@ module top_seq #(
   assign home_available = home_room > {10'd0, home_read_last};
 
   assign cell_advance = cur_active & cur_homes_done & (cell_left == 6'd0) & (cur_cell != 5'd26);
-  assign push_pass_end = cur_active & cur_homes_done & (cell_left == 6'd0) & (cur_cell == 5'd26) & queue_room;
+  // Each kind of command asks for a queue slot, and the queue takes the
+  // first that asks while it has room. The room depends on this cycle's
+  // issue, so only the final decisions see it.
+  assign want_pass_end = cur_active & cur_homes_done & (cell_left == 6'd0) & (cur_cell == 5'd26);
   // At p = 1 neighbors may fill the queue, so home loads take slots only
   // where the ring runs dry or after the last neighbor.
   assign neighbor_limit = (cur_period == 2'd0) ? 3'd4 : 3'd2;
-  assign read_neighbor = cur_active & cur_homes_done & (cell_left != 6'd0) & nb_available & queue_room
+  assign want_neighbor = cur_active & cur_homes_done & (cell_left != 6'd0) & nb_available
                        & (neighbors_queued < neighbor_limit);
-  assign read_home = (loader == LOADER_LOAD) & home_available & queue_room & ~read_neighbor & ~push_pass_end
-                   & ~config_push;
+  assign want_home = (loader == LOADER_LOAD) & home_available & ~want_neighbor & ~want_pass_end & ~config_push;
+  assign push_pass_end = want_pass_end & queue_room;
+  assign read_neighbor = want_neighbor & queue_room;
+  assign read_home = want_home & queue_room;
 
   assign read_now = read_neighbor | read_home;
   assign read_now_bank = read_neighbor ? nb_ptr[1:0] : ld_ptr[1:0];
@@ -362,11 +406,12 @@ module top_seq #(
   // Home loader transitions
   assign start_cur_load = (loader == LOADER_READY) & cur_active & ~cur_homes_done;
   assign claim_next = (loader == LOADER_READY) & cur_active & cur_homes_done & ~next_claimed & head_ready & run
-                    & (info_kind == KIND_PASS) & ~info_pass_error & (tile_enable == tile_en) & ~start_cur_load;
+                    & (info_kind == KIND_PASS) & ~info_pass_error & mask_same & ~start_cur_load;
   assign loader_done = read_home & (ld_index == ld_n - 7'd1);
 
-  // Queue push
-  assign setup_ready = engine_busy & queue_room & ~config_push;
+  // Queue push. GRID_SETUP commands have the queue to themselves, so they
+  // need no room from this cycle's issue.
+  assign setup_ready = engine_busy & (queue_count != 3'd4) & ~config_push;
 
   always_comb begin
     push = 1'b0;
@@ -389,22 +434,22 @@ module top_seq #(
         push_tag = 6'd1;
         push_data = {59'd0, seg_shift};
       end
-    end else if (read_neighbor) begin
-      push = 1'b1;
+    end else if (want_neighbor) begin
+      push = queue_room;
       push_cmd = CMD_NEIGHBOR;
       push_tag = {cur_buffer, cur_cell};
       push_waits_data = 1'b1;
-    end else if (push_pass_end) begin
-      push = 1'b1;
+    end else if (want_pass_end) begin
+      push = queue_room;
       push_cmd = CMD_PASS_END;
       push_tag = {cur_buffer, 5'd0};
-    end else if (read_home) begin
-      push = 1'b1;
+    end else if (want_home) begin
+      push = queue_room;
       push_cmd = {2'b00, ld_buffer};
       push_tag = {rank_tile[ld_rank[3:0]], ld_slot};
       push_waits_data = 1'b1;
-    end else if (setup_valid && setup_ready) begin
-      push = 1'b1;
+    end else if (setup_valid && engine_busy) begin
+      push = setup_ready;
       push_cmd = CMD_GRID_SETUP;
       push_tag = {setup_tile, 2'd0};
       push_data = setup_data;
@@ -425,8 +470,12 @@ module top_seq #(
   end
 
   // Mode and tile ranks
+  for (genvar r = 0; r < 16; r++) begin : g_rank
+    assign rank_tile[r] = (r < NUM_TILES) ? rank_table[r % NUM_TILES] : 4'd0;
+  end
+
   assign mask_change = (mode == MODE_RUN) & ~cur_active & ~table_pending & ~cutoff_pending & ~shift_pending
-                     & head_ready & run & ~next_claimed & (tile_enable != tile_en);
+                     & head_ready & run & ~next_claimed & ~mask_same;
 
   msm_icg u_gate_control (
     .clk         (clk),
@@ -442,8 +491,8 @@ module top_seq #(
       rebuild_count <= 5'd0;
       tile_en <= '1;
       enabled_count <= 5'(NUM_TILES);
-      for (int r = 0; r < 16; r++) begin
-        rank_tile[r] <= 4'(r);
+      for (int r = 0; r < NUM_TILES; r++) begin
+        rank_table[r] <= 4'(r);
       end
       last_pass <= 1'b1;
     end else begin
@@ -458,7 +507,7 @@ module top_seq #(
         end
         MODE_REBUILD: begin
           if (tile_en[rebuild_index[3:0]]) begin
-            rank_tile[rebuild_count[3:0]] <= rebuild_index[3:0];
+            rank_table[rebuild_count[3:0]] <= rebuild_index[3:0];
             rebuild_count <= rebuild_count + 5'd1;
           end
           rebuild_index <= rebuild_index + 5'd1;
@@ -518,8 +567,11 @@ module top_seq #(
       cur_neighbors <= 11'd0;
       neighbors_known <= 1'b0;
       neighbors_pending <= 2'd0;
+      for (int g = 0; g < 9; g++) begin
+        partial[g] <= 8'd0;
+      end
       for (int g = 0; g < 3; g++) begin
-        partial[g] <= 10'd0;
+        group_sum[g] <= 10'd0;
       end
       loader <= LOADER_READY;
       ld_ptr <= 11'd0;
@@ -553,12 +605,18 @@ module top_seq #(
         end
       end else begin
         if (neighbors_pending == 2'd1) begin
-          for (int g = 0; g < 3; g++) begin
+          for (int g = 0; g < 9; g++) begin
             partial[g] <= partial_next[g];
           end
           neighbors_pending <= 2'd2;
         end
         if (neighbors_pending == 2'd2) begin
+          for (int g = 0; g < 3; g++) begin
+            group_sum[g] <= {2'd0, partial[3*g]} + {2'd0, partial[3*g + 1]} + {2'd0, partial[3*g + 2]};
+          end
+          neighbors_pending <= 2'd3;
+        end
+        if (neighbors_pending == 2'd3) begin
           cur_neighbors <= head_neighbors;
           neighbors_known <= 1'b1;
           neighbors_pending <= 2'd0;
@@ -778,8 +836,15 @@ module top_seq #(
     bc_data <= queue_data[queue_head];
   end
 
-  // Table and configuration commands alone do not make the block busy.
-  assign busy = head_valid | cur_active | (loader == LOADER_LOAD) | next_claimed | (queue_count != configs_queued)
-              | ~drains_closed | ~collect_idle | engine_busy | (mode != MODE_RUN);
+  // Table and configuration commands alone do not make the block busy. BUSY
+  // is registered, so it follows the block's state one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= head_valid | cur_active | (loader == LOADER_LOAD) | next_claimed | (queue_count != configs_queued)
+            | ~drains_closed | ~collect_idle | engine_busy | (mode != MODE_RUN);
+    end
+  end
 
 endmodule
