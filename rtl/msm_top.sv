@@ -49,7 +49,6 @@ module msm_top #(
 
   // Resets
   logic                        hub_rst_n;
-  logic                        core_ok;
 
   // Registers
   logic                        run;
@@ -208,7 +207,6 @@ module msm_top #(
     .clk             (clk),
     .rst_n           (rst_n),
     .hub_rst_n       (hub_rst_n),
-    .core_ok         (core_ok),
     .bc_valid        (bc_valid),
     .bc_cmd          (bc_cmd),
     .bc_tag          (bc_tag),
@@ -230,7 +228,7 @@ module msm_top #(
     .clk               (clk),
     .axi_clk           (axi_clk),
     .rst_n             (hub_rst_n),
-    .core_ok           (core_ok),
+    .port_rst_n        (rst_n),
     .s_axi_aresetn     (s_axi_aresetn),
     .scan_en           (scan_en),
     .s_axi_awaddr      (s_axi_awaddr),

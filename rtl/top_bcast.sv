@@ -8,7 +8,6 @@ module top_bcast #(
   input  logic                          clk,
   input  logic                          rst_n,
   output logic                          hub_rst_n,
-  output logic                          core_ok,
 
   input  logic                          bc_valid,
   input  logic [2:0]                    bc_cmd,
@@ -28,10 +27,9 @@ module top_bcast #(
 
   localparam int COLUMNS = NUM_TILES / 2;
 
-  // Hub reset register, and the flag that opens the AXI slave
+  // Hub reset register
   always_ff @(posedge clk) begin
     hub_rst_n <= rst_n;
-    core_ok <= rst_n;
   end
 
   // Fan-out to the column stages

@@ -9,7 +9,7 @@ module top_csr #(
   input  logic                 clk,
   input  logic                 axi_clk,
   input  logic                 rst_n,
-  input  logic                 core_ok,
+  input  logic                 port_rst_n,
   input  logic                 s_axi_aresetn,
   input  logic                 scan_en,
 
@@ -84,6 +84,7 @@ module top_csr #(
   logic        axi_data_clk;
 
   // Core side
+  logic        core_ok;
   logic        phase_seen;
   logic        first_cycle;
   logic        write_enable;
@@ -96,12 +97,18 @@ module top_csr #(
   logic        error;
   logic        busy_q;
   logic        count_clear;
-  logic [31:0] pairs_low;
-  logic        pairs_carry;
+  logic [15:0] pairs_low;
+  logic        pairs_low_carry;
+  logic [15:0] pairs_middle;
+  logic        pairs_middle_carry;
   logic [31:0] pairs_high;
+  logic [15:0] pairs_middle_read;
+  logic        pairs_high_due;
   logic [31:0] pairs_high_held;
-  logic [31:0] busy_cycles;
-  logic [32:0] pairs_sum;
+  logic [15:0] busy_low;
+  logic        busy_carry;
+  logic [15:0] busy_high;
+  logic [16:0] pairs_sum;
   logic        pair_add_valid;
   logic [6:0]  pair_add;
   logic [31:0] tile_enable_merged;
@@ -123,6 +130,14 @@ module top_csr #(
     end else begin
       axi_phase <= ~axi_phase;
     end
+  end
+
+  // The flag that opens the ready outputs samples rst_n at the port, and it
+  // is a flop of its own next to them. It falls at a clk edge, which can be
+  // the one in the middle of an axi_clk cycle, because the ready outputs must
+  // be low at the next axi_clk edge after rst_n is first sampled low.
+  always_ff @(posedge clk) begin
+    core_ok <= port_rst_n;
   end
 
   // Write channel, address and data taken together. A TABLE_DATA write waits
@@ -323,8 +338,10 @@ module top_csr #(
     end
   end
 
-  // Pair counter: the count of each neighbor is registered before the add,
-  // and the carry into the upper half is registered too
+  // Pair counter in three parts. The low part takes each neighbor's count,
+  // and a carry out of a part reaches the next part one cycle later, so a
+  // read adds the carries still on their way. A carry into the upper part
+  // leaves the middle part at zero, so the two never wait at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_add_valid <= 1'b0;
@@ -334,39 +351,56 @@ module top_csr #(
     pair_add <= pair_count;
   end
 
-  assign pairs_sum = {1'b0, pairs_low} + {26'd0, pair_add_valid ? pair_add : 7'd0};
+  assign pairs_sum = {1'b0, pairs_low} + {10'd0, pair_add_valid ? pair_add : 7'd0};
 
   msm_icg u_gate_pairs (
     .clk         (clk),
-    .enable      (pair_add_valid | pairs_carry | count_clear | ~rst_n),
+    .enable      (pair_add_valid | pairs_low_carry | pairs_middle_carry | count_clear | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pairs_clk)
   );
 
   always_ff @(posedge pairs_clk) begin
     if (!rst_n || count_clear) begin
-      pairs_low <= 32'd0;
-      pairs_carry <= 1'b0;
+      pairs_low <= 16'd0;
+      pairs_low_carry <= 1'b0;
+      pairs_middle <= 16'd0;
+      pairs_middle_carry <= 1'b0;
       pairs_high <= 32'd0;
     end else begin
-      pairs_low <= pairs_sum[31:0];
-      pairs_carry <= pairs_sum[32];
-      pairs_high <= pairs_high + {31'd0, pairs_carry};
+      pairs_low <= pairs_sum[15:0];
+      pairs_low_carry <= pairs_sum[16];
+      pairs_middle <= pairs_middle + {15'd0, pairs_low_carry};
+      pairs_middle_carry <= pairs_low_carry & (pairs_middle == 16'hFFFF);
+      pairs_high <= pairs_high + {31'd0, pairs_middle_carry};
     end
   end
 
+  assign pairs_middle_read = pairs_middle + {15'd0, pairs_low_carry};
+  assign pairs_high_due = pairs_middle_carry | (pairs_low_carry & (pairs_middle == 16'hFFFF));
+
+  // Busy cycles, saturating, in two parts with the carry registered between
+  // them. The count stops where both parts are all ones, and a read adds the
+  // carry on its way.
   msm_icg u_gate_busy (
     .clk         (clk),
-    .enable      (busy | count_clear | ~rst_n),
+    .enable      (busy | busy_carry | count_clear | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
     if (!rst_n || count_clear) begin
-      busy_cycles <= 32'd0;
-    end else if (busy_cycles != 32'hFFFF_FFFF) begin
-      busy_cycles <= busy_cycles + 32'd1;
+      busy_low <= 16'd0;
+      busy_carry <= 1'b0;
+      busy_high <= 16'd0;
+    end else begin
+      busy_carry <= 1'b0;
+      if (busy && !(busy_low == 16'hFFFF && busy_high == 16'hFFFF)) begin
+        busy_low <= busy_low + 16'd1;
+        busy_carry <= busy_low == 16'hFFFF;
+      end
+      busy_high <= busy_high + {15'd0, busy_carry};
     end
   end
 
@@ -381,9 +415,9 @@ module top_csr #(
       REG_SEG_SHIFT: read_value = {27'd0, seg_shift};
       REG_TABLE_INDEX: read_value = {27'd0, table_index};
       REG_STATUS: read_value = {29'd0, error, done, busy};
-      REG_PAIRS_LO: read_value = pairs_low;
+      REG_PAIRS_LO: read_value = {pairs_middle_read, pairs_low};
       REG_PAIRS_HI: read_value = pairs_high_held;
-      REG_BUSY_CYCLES: read_value = busy_cycles;
+      REG_BUSY_CYCLES: read_value = {busy_high + {15'd0, busy_carry}, busy_low};
       default: read_value = 32'd0;
     endcase
   end
@@ -402,7 +436,7 @@ module top_csr #(
     end else begin
       read_data <= read_value;
       if (read_address == REG_PAIRS_LO) begin
-        pairs_high_held <= pairs_high + {31'd0, pairs_carry};
+        pairs_high_held <= pairs_high + {31'd0, pairs_high_due};
       end
     end
   end
