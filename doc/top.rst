@@ -26,7 +26,7 @@ Units
        stall registers, drain tracking, tile ranks and BUSY
    * - ``top_grid``
      - grid pass setup (sizes, line walk, GRID_SETUP commands), grid reads
-       in rounds with pacing, readout reads
+       in rounds of prepared groups with pacing, readout reads
    * - ``top_bank``
      - the bank interface registers of all twelve banks and their priorities
    * - ``top_xbar``
@@ -42,7 +42,8 @@ Units
    * - ``top_col``
      - one per column: broadcast, stall, enable and reset repeaters, the
        crossbar pick register (the skid buffer) and the result queue of each
-       tile, and the column's link register toward the collector
+       tile with one-hot pointers, and the column's link register toward the
+       collector
    * - ``top_pass``
      - one stage of the pass-through bus, three instances
    * - ``msm_sram``
@@ -83,7 +84,9 @@ Short-range passes
 The sequencer takes the queue head when ``CTRL.RUN`` is set. It decodes the
 head into registers, so a descriptor starts one cycle after it reaches the
 head of the queue. On a new
-descriptor it compares ``TILE_EN`` with the mask in use. A change waits
+descriptor it compares ``TILE_EN`` with the mask in use, in a register, so a
+write of ``TILE_EN`` is seen one cycle after it takes effect in the register
+block. A change waits
 until the block is idle, then the sequencer loads the new mask and rebuilds
 its rank table (tile number of each rank) in one cycle for each tile. A pass
 with n = 0 or n above 4E, or a descriptor of unknown kind, sets
@@ -106,7 +109,10 @@ release pointer is the streamer's pointer while a pass streams and the
 loader's pointer otherwise, so fill never overwrites a word that either has
 still to read.
 
-Every broadcast command goes through a four-entry queue. Ring reads allocate
+Every broadcast command goes through a four-entry queue. Each kind of command
+(configuration, neighbor, pass end, home load, GRID_SETUP) asks for a slot
+from registers alone, and only the final push sees whether the queue has room
+after this cycle's issue. Ring reads allocate
 their entry when they are decided and fill its data three cycles later. A
 ring read is registered once in the sequencer before it reaches the bank
 register, so fill sees it a cycle ahead and keeps off that bank. The
@@ -127,6 +133,14 @@ runs dry or after the last neighbor.
 Table and configuration writes are broadcast between descriptors while no
 pass runs and every drain is closed, as TABLE and CONFIG commands, and they
 do not count toward BUSY.
+
+The idle conditions that gate descriptor starts and configuration pushes
+are registered. Only the sequencer's own starts, loader claims and queue
+pushes can make the block busy, and any of them in a cycle holds the idle
+registers low in the next, so a registered idle is never early. The
+collector's drained and idle flags are registered the same way, with a word
+reported in the cycle holding them low. BUSY is a register too, so it rises
+and falls one cycle after the block's state.
 
 Stall and flow control
 ----------------------
@@ -186,7 +200,9 @@ Setup
 ~~~~~
 
 The grid engine first works out the pass's sizes with a serial multiplier
-(three products in 27 cycles) and a serial divider (16 cycles):
+(three products in 30 cycles, each adding the eight-bit multiplicand into
+the upper half of a product that shifts right) and a serial divider (16
+cycles):
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +224,12 @@ The grid engine first works out the pass's sizes with a serial multiplier
      - NX/2
      - (NX/2) NY
 
-Rank r gets floor(T/E) lines, one more when r < T mod E. A line's first word
-is a + b, where a is x div 2 along y and b the rest, so the step to the next
-line is one addition (along y with a wrap of a at NX/2 that adds a plane to
-b). The engine walks lines 0 to E once to find the step of E lines in the
+Rank r gets floor(T/E) lines, one more when r < T mod E, so the pass reads
+floor(T/E) rounds of E lines and then one round of T mod E lines. The source
+walk keeps the first word of its line and the step to the next line, which
+is NX/2 along x and 1 along z. Along y, a is x div 2, and the step is 1 until
+a reaches NX/2 - 1, then a plane less NX/2 - 1 (formed during the division),
+so every step is one addition of registers. The engine walks lines 0 to E once to find the step of E lines in the
 destination region. It then walks lines 0 to E - 1 again, writing the base
 table of the first round, handing each tile's first destination line and
 the one E lines further to the collector, and sending one GRID_SETUP to each
@@ -225,28 +243,57 @@ round the engine reads word k of every rank before word k + 1, so every tile
 gets its words in line order and at most one a cycle. Each rank has an
 address register that holds its next word and steps by the stride on every
 read. After a rank's last word of a line the line walk loads the first word
-of its next line. Each cycle the engine takes up to four reads in round
-order and stops at the first that fails one of these:
+of its next line.
 
-* a pacing bucket allows it,
-* its bank is free of write-backs and of earlier reads of the cycle,
-* its slot is free: slot j of its tile's half-bus carries bank j or j + 4,
-* in prolongation, its tile was not read in the last cycle without stall.
+The ranks of a round form groups of four, ranks 4g to 4g + 3, and a row of
+the round (word k of every rank) is read group by group. Each cycle the
+engine reads from one group only. The group for the next cycle is prepared
+in registers the cycle before: its four addresses, slots and tile numbers,
+and which of its entries are read when no stall holds them. An entry is
+read when
+
+* its rank exists in the round and has a line loaded,
+* it is not read yet in this row,
+* no write-back holds its bank in its bank cycle (the collector passes the
+  banks of its pulls a cycle ahead of the bank registers),
+* it clashes in bank or slot with no entry before it that is not read yet
+  (slot j of its tile's half-bus carries bank j or j + 4),
+* in prolongation, its tile was not read in the last cycle without stall,
+* the bucket allows it, and every entry before it is read or read with it.
+
+The group stays until all its entries are read, and then the next group of
+the row follows, or group 0 of the next row or round. The decision cycle
+only checks the stall, so a read is decided in a few gates from registers
+and reaches the bank register in time.
+
+A round of four ranks or fewer is a single group, read again in the next row
+by the same ranks, whose address registers step only at the end of the cycle
+that reads them. The engine waits one cycle between its rows in that case,
+so each tile gets at most one word in two cycles. With twelve tiles a row is
+three groups and never waits.
 
 The bucket counts sixths of a read: restriction adds 32 a cycle (5.33
 reads), prolongation 16 (2.67 reads), a read costs 6 and the bucket holds at
-most 36. Four reads a cycle cap restriction below the 5.33 that the banks
-would allow; we chose the smaller group to meet the clock and the cell
-budget, and the grid runs are held lower still by the write-back pulls. The
-last rule keeps each tile at half a word a cycle in prolongation. No read is
-decided while the stall register is high.
+most 36. Its next value for each read count is formed ahead of the count.
+Four reads a cycle cap restriction below the 5.33 that the banks would allow;
+we chose the smaller group to meet the clock and the cell budget, and the
+grid runs are held lower still by the write-back pulls. The prolongation
+rule keeps each tile at half a word a cycle. No read is decided while the
+stall register is high.
+
+Compared with a scheme that lets the reads of one cycle run on into the next
+group, a group that is only partly read leaves the rest of the cycle's reads
+unused. On the bench's grid case the transfers take 1 to 22% more cycles
+than with that scheme (the 384-word transfer of its third phase 605 instead
+of 494). The specification bounds the reads by the bank ports and sets no
+lower rate, and the stated read rates remain the pacing limits.
 
 Bank priorities
 ~~~~~~~~~~~~~~~
 
 A write-back is decided three cycles before its bank cycle, when the
 collector pulls the word, so it has the bank first. Reads of the same bank
-cycle are decided later and take the banks left. Fill writes take what the
+cycle are prepared later and take the banks left. Fill writes take what the
 reads leave, and fill words for the grid banks wait while the engine reads.
 Fill data is held in two registers by address parity, so each bank takes its
 fill data from one of them without a pick.
@@ -284,7 +331,9 @@ cycle. A tile
 pulled in one cycle waits one cycle while its write iterator steps, so a
 column alternates between its two tiles when both have words. The iterator
 holds the address of the tile's next word and the first word of its next
-destination line. Pulls of one cycle take distinct banks, in column order.
+destination line. The step of that line by E lines is added when the line
+ends, for both outcomes of the wrap of a, and the wrap picks one a cycle
+later. Pulls of one cycle take distinct banks, in column order.
 
 Readout
 ~~~~~~~
@@ -301,9 +350,18 @@ time, address and data together. A toggle flop on ``axi_clk`` and its copy
 on ``clk`` mark the first ``clk`` cycle of every ``axi_clk`` cycle, and a
 write or read acts in that cycle alone. Read data is registered on ``clk``
 and then on ``axi_clk``, so a read returns one ``axi_clk`` cycle after its
-address. A read of ``PAIRS_LO`` latches the upper half for ``PAIRS_HI``. The
-pair counter carries into its upper half one cycle later, and a read adds the
-pending carry.
+address. A read of ``PAIRS_LO`` latches the upper half for ``PAIRS_HI``.
+
+The counters are split so that no add is wider than 16 bits. The pair
+counter has a low part of 16 bits, which takes each neighbor's count, a
+middle part of 16 bits and an upper part of 32 bits, and a carry out of a
+part reaches the next part one cycle later. A read adds the carries still
+on their way: the low carry into the middle part for ``PAIRS_LO``, and the
+middle carry, or the one that the low carry would raise, into the upper
+part latched for ``PAIRS_HI``. The two never wait at once, because a carry
+into the upper part leaves the middle part at zero. ``BUSY_CYCLES`` is two
+parts of 16 bits with the carry registered between them, and it stops where
+both parts are all ones.
 
 ``TABLE_DATA`` keeps the last lower half written in a holding register. A
 write of an upper half sends the entry (that upper half and the held lower
@@ -320,9 +378,18 @@ the flag that opens the AXI ready outputs sample ``rst_n`` at the port, so
 they are low from the first cycle after the edge at which ``rst_n`` is low.
 The AXI ready outputs are the slave's ready registers ANDed with that flag,
 so they also fall within the ``axi_clk`` cycle in which ``rst_n`` arrives.
+The flag is a flop of its own in ``top_csr``, next to the ready logic.
+
 The path from the flag to the AXI ready outputs starts at the ``clk`` edge in
-the middle of an ``axi_clk`` cycle, and it needs a timing exception with this
-reason.
+the middle of an ``axi_clk`` cycle and must reach the port 889 ps before the
+next ``axi_clk`` edge, so it has no time at all and fails by the flop's
+delay and the gate after it (about -280 ps at synthesis). This is a real
+violation, not a false path: a master that sees the late fall may take a
+transfer that the slave refuses. It follows from the interface's rule that
+the ready outputs are low at the first ``axi_clk`` edge after ``rst_n`` is
+sampled low at any ``clk`` edge. Closing it needs that rule relaxed to the
+``axi_clk`` edge after ``rst_n`` is sampled low at an ``axi_clk`` edge, with
+the slave taking the write of that edge after the reset.
 
 Every flop of the top except the pass-through stages, the reset, stall and
 enable repeaters and a few control bits sits behind an ``msm_icg``. Every

@@ -34,7 +34,7 @@ module top_collect #(
   input  logic [6:0]                 wrap_width,
   input  logic [6:0]                 step_a,
   input  logic [10:0]                step_b,
-  input  logic [10:0]                wrap_step,
+  input  logic [10:0]                step_b_wrap,
 
   input  logic                       readout_valid,
   input  logic [1:0][2:0]            readout_bank,
@@ -46,6 +46,7 @@ module top_collect #(
   output logic [NUM_TILES/2-1:0][7:0]   writeback_row,
   output logic [NUM_TILES/2-1:0][63:0]  writeback_data,
   output logic [7:0]                 writeback_banks,
+  output logic [7:0]                 writeback_banks_next,
 
   output logic                       result_space,
   output logic                       res_valid,
@@ -61,6 +62,8 @@ module top_collect #(
 
   // Words waiting in each tile's column queue
   logic [3:0]  waiting [NUM_TILES];
+  logic [3:0]  waiting_next [NUM_TILES];
+  logic [NUM_TILES-1:0] pullable;
   logic        grid_words [NUM_TILES];
   logic [NUM_TILES-1:0] popped;
   logic [NUM_TILES-1:0] popped_last;
@@ -72,6 +75,8 @@ module top_collect #(
   logic [6:0]  next_a [NUM_TILES];
   logic [10:0] next_b [NUM_TILES];
   logic [NUM_TILES-1:0] iterator_clk;
+  logic [10:0] stride;
+  logic        stride_clk;
   logic [COLUMNS-1:0]   update_valid;
   logic [COLUMNS-1:0]   update_south;
   logic [COLUMNS-1:0]   line_end;
@@ -92,7 +97,8 @@ module top_collect #(
   logic [2:0]  stage_bank [2][COLUMNS];
   logic [7:0]  stage_row [2][COLUMNS];
   logic        pull_column;
-  logic [7:0]  banks_next;
+  logic        drained_now;
+  logic [7:0]  pull_banks;
   logic        stage_clk;
 
   // Force records
@@ -164,8 +170,8 @@ module top_collect #(
     for (int c = 0; c < COLUMNS; c++) begin
       logic north_ok;
       logic south_ok;
-      north_ok = grid_words[c] & (waiting[c] != 4'd0) & ~popped_last[c];
-      south_ok = grid_words[c + COLUMNS] & (waiting[c + COLUMNS] != 4'd0) & ~popped_last[c + COLUMNS];
+      north_ok = pullable[c];
+      south_ok = pullable[c + COLUMNS];
       request[c] = north_ok | south_ok;
       request_south[c] = ~north_ok;
       request_bank[c] = north_ok ? address[c][2:0] : address[c + COLUMNS][2:0];
@@ -209,6 +215,12 @@ module top_collect #(
   end
 
   // Word counts
+  always_comb begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      waiting_next[t] = waiting[t] + {3'd0, arrive[t]} - {3'd0, popped[t]};
+    end
+  end
+
   msm_icg u_gate_count (
     .clk         (clk),
     .enable      ((arrive != '0) | (popped != '0) | (popped_last != '0) | record_second | ~rst_n),
@@ -220,6 +232,7 @@ module top_collect #(
     if (!rst_n) begin
       for (int t = 0; t < NUM_TILES; t++) begin
         waiting[t] <= 4'd0;
+        pullable[t] <= 1'b0;
         grid_words[t] <= 1'b0;
       end
       popped_last <= '0;
@@ -227,7 +240,10 @@ module top_collect #(
       record_tile <= 5'd0;
     end else begin
       for (int t = 0; t < NUM_TILES; t++) begin
-        waiting[t] <= waiting[t] + {3'd0, arrive[t]} - {3'd0, popped[t]};
+        waiting[t] <= waiting_next[t];
+        // A grid word can be pulled next cycle if one waits and the tile
+        // was not pulled in this one
+        pullable[t] <= (arrive[t] ? arrive_grid[t] : grid_words[t]) & (waiting_next[t] != 4'd0) & ~popped[t];
         if (arrive[t]) begin
           grid_words[t] <= arrive_grid[t];
         end
@@ -267,13 +283,28 @@ module top_collect #(
     .gated_clk   (stage_clk)
   );
 
+  // The banks of the pulls are also kept as a mask, for the grid engine's
+  // reads one cycle ahead of the bank registers
+  always_comb begin
+    pull_banks = 8'd0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (take_grid[c]) begin
+        pull_banks[request_bank[c]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       stage_valid[0] <= '0;
       stage_valid[1] <= '0;
+      writeback_banks_next <= 8'd0;
+      writeback_banks <= 8'd0;
     end else begin
       stage_valid[0] <= take_grid;
       stage_valid[1] <= stage_valid[0];
+      writeback_banks_next <= pull_banks;
+      writeback_banks <= writeback_banks_next;
     end
     for (int c = 0; c < COLUMNS; c++) begin
       stage_bank[0][c] <= take_south[c] ? address[c + COLUMNS][2:0] : address[c][2:0];
@@ -283,25 +314,13 @@ module top_collect #(
     end
   end
 
-  // The banks of next cycle's write-backs, registered from the stage before
+  // The bank ports of the write-backs
   always_comb begin
-    banks_next = 8'd0;
     for (int c = 0; c < COLUMNS; c++) begin
       writeback[c] = stage_valid[1][c];
       writeback_bank[c] = stage_bank[1][c];
       writeback_row[c] = stage_row[1][c];
       writeback_data[c] = link_data[c];
-      if (stage_valid[0][c]) begin
-        banks_next[stage_bank[0][c]] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge stage_clk) begin
-    if (!rst_n) begin
-      writeback_banks <= 8'd0;
-    end else begin
-      writeback_banks <= banks_next;
     end
   end
 
@@ -320,6 +339,19 @@ module top_collect #(
     step_south <= update_south;
   end
 
+  // The pass's stride, copied here from the grid engine's register, which
+  // also steps every rank address
+  msm_icg u_gate_stride (
+    .clk         (clk),
+    .enable      (init_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stride_clk)
+  );
+
+  always_ff @(posedge stride_clk) begin
+    stride <= stride_out;
+  end
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_update
     logic [10:0] cur_address;
     logic [8:0]  cur_left;
@@ -329,7 +361,8 @@ module top_collect #(
     logic        ahead_wrap;
     logic [6:0]  step_sum;
     logic        step_wrap;
-    logic [10:0] step_base;
+    logic [10:0] step_plain;
+    logic [10:0] step_wrapped;
 
     assign cur_address = update_south[c] ? address[c + COLUMNS] : address[c];
     assign cur_left = update_south[c] ? left[c + COLUMNS] : left[c];
@@ -341,7 +374,7 @@ module top_collect #(
 
     always_comb begin
       if (cur_left > 9'd1) begin
-        update_address[c] = cur_address + stride_out;
+        update_address[c] = cur_address + stride;
         update_left[c] = cur_left - 9'd1;
       end else begin
         update_address[c] = {4'd0, cur_a} + cur_b;
@@ -361,11 +394,12 @@ module top_collect #(
     always_ff @(posedge step_clk) begin
       step_sum <= ahead_a;
       step_wrap <= ahead_wrap;
-      step_base <= cur_b;
+      step_plain <= cur_b + step_b;
+      step_wrapped <= cur_b + step_b_wrap;
     end
 
     assign update_a[c] = step_wrap ? step_sum - wrap_width : step_sum;
-    assign update_b[c] = step_base + step_b + (step_wrap ? wrap_step : 11'd0);
+    assign update_b[c] = step_wrap ? step_wrapped : step_plain;
   end
 
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_iterator
@@ -535,17 +569,26 @@ module top_collect #(
     end
   end
 
-  // Barriers
+  // Barriers, registered for the clock. A word reported in the cycle keeps
+  // them low as well, so they are never early.
   always_comb begin
-    collect_drained = ~record_second & ~asm_valid & (pop_valid == '0) & ~pull_column
-                    & (stage_valid[0] == '0) & (stage_valid[1] == '0) & (link_valid == '0);
+    drained_now = ~record_second & ~asm_valid & (pop_valid == '0) & ~pull_column & (arrive == '0)
+                & (stage_valid[0] == '0) & (stage_valid[1] == '0) & (link_valid == '0);
     for (int t = 0; t < NUM_TILES; t++) begin
       if (waiting[t] != 4'd0) begin
-        collect_drained = 1'b0;
+        drained_now = 1'b0;
       end
     end
   end
 
-  assign collect_idle = collect_drained & (reserved == 2'd0) & (stored == 2'd0) & ~readout1_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collect_drained <= 1'b1;
+      collect_idle <= 1'b1;
+    end else begin
+      collect_drained <= drained_now;
+      collect_idle <= drained_now & (reserved == 2'd0) & (stored == 2'd0) & ~readout_valid & ~readout1_valid;
+    end
+  end
 
 endmodule

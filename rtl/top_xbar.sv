@@ -9,6 +9,7 @@ module top_xbar (
   input  logic            rst_n,
   input  logic            scan_en,
 
+  input  logic            reading,
   input  logic [7:0]      slot_valid,
   input  logic [7:0]      slot_upper,
   input  logic [7:0][3:0] slot_tile,
@@ -28,8 +29,8 @@ module top_xbar (
   // Picks and tags through the bank cycle
   msm_icg u_gate_pick (
     .clk         (clk),
-    .enable      ((slot_valid != 8'd0) | (slot_upper != 8'd0) | (pick_valid != 8'd0) | (pick_upper != 8'd0)
-                  | (bus_valid != 8'd0) | (bus_upper != 8'd0) | ~rst_n),
+    .enable      (reading | (pick_valid != 8'd0) | (pick_upper != 8'd0) | (bus_valid != 8'd0)
+                  | (bus_upper != 8'd0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pick_clk)
   );
