@@ -21,3 +21,4 @@ place-top-4,838c31e,placement,59179,9874,52.5,-1208,-1956747,,,,2.1,1468,3.05,pl
 groute-top-2,838c31e,global route,59179,9874,52.5,-1247,-2540335,,0,,2.1,164,2.32,place-top-4.rst
 ir-top-3,838c31e,placement static IR,59179,9874,52.5,,,,,,,316,2.53,place-top-4.rst
 place-top-5,b1efb11,placement,60449,,,-333,-109592,,,,4.7,1846,3.05,place-top-5.rst
+synth-top-2,548508e,synthesis,49738,7811,,-277,-762,,,,6.4,124,0.33,synth-top-2.rst
