@@ -3,7 +3,8 @@ Project checks and flow stops on bad inputs
 
 Each of the project's check scripts, and each of the four conditions on which
 the flow stops, was run once on an input that must fail, to see it fail. The
-inputs were throwaway databases under ``build/flow-scratch/`` and are not kept.
+inputs were throwaway databases, netlists and reports under
+``build/flow-scratch/`` and ``build/checks/``, and are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,29 @@ inputs were throwaway databases under ``build/flow-scratch/`` and are not kept.
    * - ``scripts/check_floorplan.tcl``
      - the tile's floorplan database, before the chains are stitched
      - ``miss: chain 0 breaks after 0 flops`` for each chain, ``FAIL, 4 misses``
+   * - ``scripts/scan_shift.py``
+     - the placed tile's netlist with the SI pin of ``u_accum.acc[0]`` left
+       open
+     - ``chain 3 of msm_tile breaks after 1516 flops``, ``104 scan flops of
+       msm_tile are on no chain``, ``185 of 360 bits wrong at scan_out[3]``
+   * - ``scripts/scan_shift.py``
+     - the same netlist with the SI nets of ``u_accum.acc[220]`` and the
+       next flop of its chain swapped, so that the flop feeds itself
+     - ``1 scan flops of msm_tile are on no chain``, chain 3 of 1,619 flops
+   * - ``scripts/reset_check.sh``
+     - a copy of the project with ``write_ready`` left out of the AXI reset
+       in ``top_csr.sv``
+     - ``cycle 17: s_axi_awready is unknown`` and ``s_axi_wready`` alike,
+       ``top-tile-netlist: FAIL``
+   * - ``scripts/flat_timing.tcl``
+     - the placed netlists of both levels, which have no SPEF yet
+     - ``missing build/signoff/msm_top/parasitics/SS.spef``, ``509587
+       unannotated and 0 partly annotated nets``, every session fails
+   * - ``scripts/power_ratios.py``
+     - hand-made reports with the top's idle standard-cell power raised
+       from 3 to 9 mW, and with ``macro_power_mw`` taken out of one report
+     - ``idle is 20.3% of full load, limit 15%, over``; ``has no figure
+       macro_power_mw``, ``a figure is missing``
    * - flow: a constraint that matches nothing
      - the tile SDC plus ``set_false_path -to [get_ports rs_dat]``
      - ``[WARNING STA-0366] port 'rs_dat' not found``, stage stops
