@@ -40,12 +40,15 @@ endef
 # Stages run one at a time, each with THREADS threads, so make -j gains nothing.
 .NOTPARALLEL:
 
-.PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top \
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
 	groute-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
 # Tile
+# Each stage hashes the flow files that it reads.
+tile_base := $(addprefix flow/common/,setup.tcl cells.tcl checks.tcl) flow/msm_tile/config.tcl
+
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
 place-tile: $(TILE)/place.odb
@@ -56,21 +59,54 @@ $(TILE)/synth.v: FORCE
 		env LEVEL=msm_tile BLACK_BOXES= VERILOG_FILES="$(call rtl_files,$(TILE_DESIGN))" yosys -c flow/synth/synth.tcl,$(TILE)/synth.log)
 
 $(TILE)/floorplan.odb: $(TILE)/synth.v FORCE
-	$(call stage,floorplan-tile,$< $(common) flow/msm_tile/config.tcl flow/msm_tile/floorplan.tcl,\
+	$(call stage,floorplan-tile,$< $(tile_base) flow/common/scan.tcl flow/common/pins.tcl flow/msm_tile/floorplan.tcl,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/floorplan.tcl,$(TILE)/floorplan.log)
 
 $(TILE)/place.odb: $(TILE)/floorplan.odb FORCE
-	$(call stage,place-tile,$< $(common) flow/msm_tile/config.tcl flow/msm_tile/place.tcl constraints/msm_tile.func.sdc,\
+	$(call stage,place-tile,$< $(tile_base) flow/common/scan.tcl flow/msm_tile/place.tcl constraints/msm_tile.func.sdc,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/place.tcl,$(TILE)/place.log)
 
 $(TILE)/gplace.odb: $(TILE)/floorplan.odb FORCE
-	$(call stage,gplace-tile,$< $(common) flow/msm_tile/config.tcl flow/msm_tile/place.tcl constraints/msm_tile.func.sdc,\
+	$(call stage,gplace-tile,$< $(tile_base) flow/common/scan.tcl flow/msm_tile/place.tcl constraints/msm_tile.func.sdc,\
 		env LEVEL=msm_tile GLOBAL_ONLY=1 $(OPENROAD) flow/msm_tile/place.tcl,$(TILE)/gplace.log)
 
-# The views are written one corner a session, so that each keeps its own clock-to-output.
+# Clock tree, routing and the final layout
+cts-tile: $(TILE)/cts.odb
+groute-tile: $(TILE)/groute.odb
+route-tile: $(TILE)/route.odb
+final-tile: $(TILE)/final.gds
+views-tile:
+	$(MAKE) abstract-tile ABSTRACT_SOURCE=$(TILE)/final.odb
+
+$(TILE)/cts.odb: $(TILE)/place.odb FORCE
+	$(call stage,cts-tile,$< $(tile_base) flow/common/cts.tcl flow/msm_tile/cts.tcl constraints/msm_tile.func.sdc,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/cts.tcl,$(TILE)/cts.log)
+
+$(TILE)/groute.odb: $(TILE)/cts.odb FORCE
+	$(call stage,groute-tile,$< $(tile_base) flow/common/cts.tcl flow/common/route.tcl flow/msm_tile/groute.tcl \
+		constraints/msm_tile.func.sdc,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/groute.tcl,$(TILE)/groute.log)
+
+$(TILE)/route.odb: $(TILE)/groute.odb FORCE
+	$(call stage,route-tile,$< $(tile_base) flow/common/cts.tcl flow/common/route.tcl flow/msm_tile/route.tcl,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/route.tcl,$(TILE)/route.log)
+
+$(TILE)/final.odb: $(TILE)/route.odb FORCE
+	$(call stage,final-tile,$< $(tile_base) flow/common/final.tcl flow/msm_tile/final.tcl,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/final.tcl,$(TILE)/final.log)
+
+$(TILE)/final.gds: $(TILE)/final.odb FORCE
+	$(call stage,gds-tile,$(TILE)/final.def scripts/stream_gds.py,\
+		$(PYTHON_EXE) scripts/stream_gds.py $(TILE)/final.def $@ --top msm_tile,$(TILE)/gds.log)
+
+# The views are written one corner a session, so that each keeps its own clock-to-output. From
+# the final layout they read its parasitics, the timing reports of each corner come with them,
+# and the GDS and the netlist are copied beside them.
 ABSTRACT_SOURCE ?= $(TILE)/place.odb
-$(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) FORCE
-	$(call stage,abstract-tile,$< $(common) flow/msm_tile/abstract.tcl constraints/msm_tile.func.sdc,\
+abstract_routed = $(if $(filter %/final.odb,$(ABSTRACT_SOURCE)),$(TILE)/final.gds)
+$(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) $(abstract_routed) FORCE
+	$(call stage,abstract-tile,$< $(abstract_routed) $(if $(abstract_routed),$(TILE)/msm_tile.spef) $(tile_base) flow/common/cts.tcl flow/common/final.tcl \
+		flow/msm_tile/abstract.tcl constraints/msm_tile.func.sdc,\
 		bash -c 'for corner in SS TT FF; do env LEVEL=msm_tile CORNER=$$corner SOURCE=$< $(OPENROAD) flow/msm_tile/abstract.tcl || exit 1; done',$(TILE)/abstract.log)
 
 # Top
@@ -88,8 +124,9 @@ $(TOP)/synth.v: $(TILE)/synth.v FORCE
 	$(call stage,synth-top,$(TOP_DESIGN) $(top_rtl) flow/synth/synth.tcl flow/common/cells.tcl,\
 		env LEVEL=msm_top BLACK_BOXES=msm_tile VERILOG_FILES="$(top_rtl)" yosys -c flow/synth/synth.tcl,$(TOP)/synth.log)
 
+# The spine is sized from the placed tile's cell area.
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE)/msm_tile.lef FORCE
-	$(call stage,floorplan-top,$(TOP)/synth.v $(TILE)/msm_tile.lef $(wildcard $(TILE)/msm_tile_*.lib) $(common) \
+	$(call stage,floorplan-top,$(TOP)/synth.v $(TILE)/msm_tile.lef $(wildcard $(TILE)/msm_tile_*.lib) $(TILE)/place.odb $(common) \
 		$(addprefix flow/msm_top/,config.tcl floorplan.tcl pdn.tcl) scripts/measure.tcl,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/floorplan.tcl,$(TOP)/floorplan.log)
 
@@ -98,7 +135,8 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb FORCE
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/place.tcl,$(TOP)/place.log)
 
 $(TOP)/cts.odb: $(TOP)/place.odb FORCE
-	$(call stage,cts-top,$< $(common) $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl) constraints/msm_top.func.sdc,\
+	$(call stage,cts-top,$< $(common) flow/common/cts.tcl $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl) \
+		constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/groute.odb: $(TOP)/place.odb FORCE

@@ -477,19 +477,26 @@ worst paths have three causes, none of them in the floorplan:
 Clock plan
 ----------
 
-``clk`` enters at the middle of the south edge and climbs the hub column to a
-root at the middle of the spine. From there a balanced trunk runs east and
-west along the spine on M5 and M7, with a tap for each tile's clock pin and for
-each group of top registers. The trunk is built before the rest of the tree,
-and the leaf trees below its taps are built by the tree builder with the tap
-nets listed. The top balances each tile's pin latency plus the tile's own
-insertion delay against its own registers. The SRAM clock pins are taken off
-before the tree is built and hung on the register tree afterwards, so the
-SRAMs are clocked with their interface registers rather than on a separate
-macro tree. The pass-through stages take branches from the trunk ends and
-from the root, down to the pass channel.
+``clk`` enters at the middle of the south edge. The tree builder makes one
+tree for it with the tiles' clock pins as macro sinks, and balances each pin
+with the insertion delay that the tile's Liberty view gives, so the tiles'
+registers and the top's own see the clock together. Buffers stand at most
+30 um apart on the long nets and within 15 um of each branch point, and the
+tree's wires are estimated on M5, where they are routed. The SRAM clock pins
+are taken off before the tree is built. Afterwards each gets a buffer of its
+own on the leaf of the nearest ungated register, so the SRAMs are clocked
+with their interface registers rather than on a separate macro tree, which
+the builder would clock well ahead of them.
 
-``axi_clk`` has a tree of its own from the south edge to the AXI slave in the
-hub. It is built with the insertion delay of the ``clk`` registers it exchanges
-data with, within 30 ps, so the crossings between the two clocks need no large
-hold padding.
+``axi_clk`` has a tree of its own to the register block in the hub. Its
+flops exchange data with the register block's ``clk`` flops every cycle, and
+``clk`` reaches those late, because the top's registers are balanced to the
+tiles' insertion delay. Delay buffers at the ``axi_clk`` root bring its mean
+arrival within 30 ps of theirs, so the crossings between the two clocks need
+no large hold padding. On the first trees this took a chain of 31 buffers
+for about 790 ps at SS (run ``cts-top-1``).
+
+The first trees left the top's port registers (the pass-through stages, the
+stream registers and the column stages) from -106 to +59 ps around the mean
+arrival at SS, against the 30 ps aimed at, and the tree reached about 920 ps
+of mean latency. Both are open.

@@ -22,3 +22,4 @@ groute-top-2,838c31e,global route,59179,9874,52.5,-1247,-2540335,,0,,2.1,164,2.3
 ir-top-3,838c31e,placement static IR,59179,9874,52.5,,,,,,,316,2.53,place-top-4.rst
 place-top-5,b1efb11,placement,60449,,,-333,-109592,,,,4.7,1846,3.05,place-top-5.rst
 synth-top-2,548508e,synthesis,49738,7811,,-277,-762,,,,6.4,124,0.33,synth-top-2.rst
+cts-top-1,b1efb11,clock tree (trial),,,,-539,-262924,-162,,,,,,cts-top-1.rst
