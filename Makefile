@@ -273,7 +273,7 @@ CI_STEPS = \
 	"python3 model/test_model.py" \
 	"$(MAKE) cases-check" \
 	"$(SIGNOFF) signoff/msm_tile.toml --only lock,design,bench --out build/ci/msm_tile" \
-	"$(SIGNOFF) signoff/msm_top.toml --only lock,design,bench,mutants --out build/ci/msm_top" \
+	"$(SIGNOFF) signoff/msm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/msm_top" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) synth-top" \
 	"$(MAKE) early-top EARLY_TOP=$(TOP)/synth.v"
