@@ -501,6 +501,21 @@ def case_grid():
     third.descriptor(readout_descriptor(1280, 256))
     third.descriptor(readout_descriptor(2041, 13))
     third.read(STATUS_ADDRESS, TILE_EN_ADDRESS)
+
+    # Lines of one or two words along y and z, sixteen to a tile, so that each tile's window holds
+    # several lines at once and its last line ends on finishing steps alone
+    fourth = case.phase()
+    fourth.write(TILE_EN_ADDRESS, ALL_TILES)
+    fourth.grid_fill(0, smooth_values(rng, 16, 2, 24, 1 << 29))
+    fourth.grid_fill(384, smooth_values(rng, 16, 24, 2, 1 << 29))
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Y, 0, 768, 16, 2, 24))
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Z, 384, 960, 16, 24, 2))
+    fourth.descriptor(grid_descriptor(OP_PROLONG, AXIS_Y, 768, 1152, 16, 1, 24))
+    fourth.descriptor(grid_descriptor(OP_PROLONG, AXIS_Z, 960, 1536, 16, 24, 1))
+    fourth.descriptor(readout_descriptor(1534, 2))
+    fourth.descriptor(readout_descriptor(1152, 384))
+    fourth.descriptor(readout_descriptor(1536, 384))
+    fourth.read(STATUS_ADDRESS)
     return case
 
 
@@ -568,6 +583,16 @@ def case_empty():
     phase.cell_passes(box, (1, 1, 1), 12, limit=4)
     phase.descriptor(grid_descriptor(OP_PROLONG, AXIS_Y, 0, 64, 8, 4, 2))
     phase.descriptor(readout_descriptor(64, 64))
+
+    # A pass of one home atom leaves tiles 1 to 11 empty. Then passes of 48 home atoms and two neighbors
+    # each, so short that every pass end comes while the tiles still drain the last one.
+    homes = box.cells[(1, 1, 1)]
+    counts = [0] * 27
+    counts[14] = 2
+    neighbors = box.cells[(2, 1, 1)][:2]
+    for n in (1, 48, 48, 48):
+        phase.descriptor(pass_descriptor(n, counts))
+        phase.send(TARGET_RING, homes[:n] + neighbors)
     phase.read(STATUS_ADDRESS, PAIRS_LO_ADDRESS)
     return case
 
