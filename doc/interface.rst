@@ -49,12 +49,22 @@ and ``s_axi_aresetn`` on ``axi_clk``.
 
 The length of ``rst_n`` covers its two register stages into the tiles, one
 cycle of clock-gate latency and one ``axi_clk`` edge. While ``rst_n`` is low,
-and until the cycle after it rises, ``fill_ready`` is low, ``res_valid`` is
-low, and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low. A transfer can be accepted in the first ``clk`` cycle
-after ``rst_n`` has been high at a rising edge of ``clk``. While
-``s_axi_aresetn`` is low the slave's ready and valid outputs are low, and the
-core goes on with its passes.
+and until the cycle after it rises, ``fill_ready`` is low and ``res_valid`` is
+low. A stream transfer can be accepted in the first ``clk`` cycle after
+``rst_n`` has been high at a rising edge of ``clk``.
+
+The AXI slave samples ``rst_n`` at the rising edges of ``axi_clk``, so that
+its ready outputs leave from ``axi_clk`` registers and keep their output
+budget. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
+from the first ``axi_clk`` edge at which ``rst_n`` is sampled low until one
+``axi_clk`` cycle after an edge at which it is sampled high. The register
+map takes ``rst_n`` through the same register stage as the rest of the core.
+When ``rst_n`` first falls at the ``clk`` edge in the middle of an ``axi_clk``
+cycle, a write or read can still complete at the next ``axi_clk`` edge. The
+register map is then in reset, so such a write is lost and such a read
+returns 0, as for a transfer taken at the edge at which ``rst_n`` is
+sampled. While ``s_axi_aresetn`` is low the slave's ready and valid outputs
+are low, and the core goes on with its passes.
 
 Pass-through data is not reset. ``east_out`` is unknown for the first three
 cycles after power-up, and otherwise always equals ``east_in`` of three

@@ -132,11 +132,11 @@ module top_csr #(
     end
   end
 
-  // The flag that opens the ready outputs samples rst_n at the port, and it
-  // is a flop of its own next to them. It falls at a clk edge, which can be
-  // the one in the middle of an axi_clk cycle, because the ready outputs must
-  // be low at the next axi_clk edge after rst_n is first sampled low.
-  always_ff @(posedge clk) begin
+  // The flag that opens the ready outputs samples rst_n at the port on
+  // axi_clk, so the readies leave from axi_clk flops and keep their output
+  // budget. A clk flop here would launch in the middle of an axi_clk cycle
+  // and leave the readies no time against it.
+  always_ff @(posedge axi_clk) begin
     core_ok <= port_rst_n;
   end
 
@@ -178,8 +178,8 @@ module top_csr #(
     write_strobe <= s_axi_wstrb;
   end
 
-  // The ready outputs also fall in the clk cycle after the core enters reset,
-  // so no transfer is taken at an axi_clk edge while the core is in reset.
+  // The ready outputs fall after the first axi_clk edge at which rst_n is
+  // sampled low, and rise again one axi_clk cycle after it is sampled high.
   assign s_axi_awready = write_ready & core_ok;
   assign s_axi_wready = write_ready & core_ok;
   assign s_axi_bresp = 2'b00;

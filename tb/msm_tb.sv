@@ -160,10 +160,12 @@ module msm_tb;
   // Reset state as the block samples it
   bit checks_on = 1'b0;
   logic rst_sampled = 1'b0;
+  logic rst_axi_sampled = 1'b0;
   logic aresetn_sampled = 1'b0;
 
   always @(posedge clk) begin
     rst_sampled <= rst_n;
+    if (axi_clk) rst_axi_sampled <= rst_n;
     if (axi_clk) aresetn_sampled <= s_axi_aresetn;
   end
 
@@ -172,9 +174,9 @@ module msm_tb;
     if (checks_on && !rst_sampled) begin
       if (fill_ready) fail("fill_ready high while rst_n holds the core in reset");
       if (res_valid) fail("res_valid high while rst_n holds the core in reset");
-      if (!axi_clk && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-        fail("AXI ready high at an axi_clk edge while rst_n holds the core in reset");
-      end
+    end
+    if (checks_on && !rst_axi_sampled && !axi_clk && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail("AXI ready high at an axi_clk edge after rst_n was sampled low at one");
     end
     if (checks_on && !aresetn_sampled) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
