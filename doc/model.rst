@@ -29,7 +29,8 @@ The model keeps ``TILE_EN``, ``CUTOFF`` and ``SEG_SHIFT`` as they stand when
 a descriptor starts, the table index with its auto-increment, ``STATUS`` with
 its sticky and write-one-to-clear bits, and the ``PAIRS`` counter with the
 upper half latched on a read of ``PAIRS_LO``. A pass with n = 0 or n above 4E,
-and a descriptor of unknown kind, set ``STATUS.ERROR`` and consume nothing.
+a grid pass or readout with a field out of range, and a descriptor of
+unknown kind set ``STATUS.ERROR`` and consume nothing.
 
 Cycle timing, stalls, back-pressure and the pass-through bus are not modelled.
 ``BUSY_CYCLES`` is known only when nothing has run since the last clear, so
@@ -45,7 +46,7 @@ The hand-worked checks run with ``python3 model/test_model.py`` and also
 under pytest. They cover a pair at a known distance step by step, the cutoff
 edges, rounding ties of both signs, saturation and recovery, restriction and
 prolongation lines along x, y and z, readout wrap, home spread over a sparse
-tile mask, error descriptors and the table index.
+tile mask, error descriptors of every kind and the table index.
 
 The cases are written by ``python3 model/make_cases.py``, which takes case
 names to write only some of them and prints the size of each phase. All
@@ -61,7 +62,10 @@ The force factor of multilevel summation with the C1 Taylor softening
 ``phi(r) = 1/r^3 - 5/(2 a^3) + 3 r^2 / (2 a^5)`` for r < a, and 0 beyond.
 
 The cutoff a is one cell edge, so the standard cases use ``CUTOFF`` = 2^28 and
-``SEG_SHIFT`` = 12. The 16 segments then split r squared from 0 to a^2 into
+``SEG_SHIFT`` = 12. The factor falls to 0 at a, so a pair at that cutoff adds
+nothing either way. The ``quarter`` case therefore uses ``CUTOFF`` =
+0x0B5AC3E7, about 0.84 a, in segment 11, where a pair one unit inside adds a
+force that a pair one unit outside does not. The 16 segments then split r squared from 0 to a^2 into
 sixteenths, and t is the offset inside a segment in units of 2^-16 of it. We
 fit a quadratic in t to each segment by least squares. The factor is
 singular at r = 0, so the first segment holds the value at a/4 for all pairs
@@ -110,11 +114,12 @@ than the home cell to their first few atoms.
      - six home cells of a 4 x 4 x 4 periodic box
    * - ``cells``
      - 4
-     - 5,748
+     - 1,198
      - 253
-     - 349,515
-     - 31,671
-     - home and neighbor cells of 44 and 48, then 49, 52 and 60 atoms
+     - 65,569
+     - 5,957
+     - home cells of 44 and 48, then 49, 52 and 60 atoms, in boxes of
+       cells of the same size cut to eight atoms
    * - ``grid``
      - 3
      - 637
@@ -132,25 +137,28 @@ than the home cell to their first few atoms.
      - a pass, restriction along x then y on 4 x 4 x 2, readout
    * - ``backpressure``
      - 1
-     - 320
-     - 234
-     - 9,216
-     - 768
-     - two passes, two grid passes, three readouts, one more pass
+     - 580
+     - 529
+     - 14,624
+     - 1,288
+     - two passes, two grid passes, three readouts, one more pass, a cell
+       of 52, three grid passes with write-back in one bank, five readouts
    * - ``quarter``
-     - 2
-     - 564
-     - 88
-     - 17,600
-     - 3,800
-     - one cell of 44 on tiles 0, 1 and 6, then on all twelve
+     - 3
+     - 689
+     - 89
+     - 21,824
+     - 4,712
+     - a readout under tiles 0, 1 and 6, then one cell of 44 on those
+       tiles, then on all twelve, with 48 neighbors at the cutoff's edge
    * - ``axi``
      - 4
-     - 968
-     - 45
+     - 982
+     - 53
      - 21,948
      - 1,829
-     - table from index 4 with wrap, clears, errors, saturation
+     - table from index 4 with wrap, clears, errors, saturation, a
+       descriptor stream cut across headers
    * - ``empty``
      - 1
      - 213
@@ -180,7 +188,18 @@ passes, which is the least number of cycles that the passes can take. The
 full-scale charges arranged so that five home atoms saturate positive and
 five negative in x, before the last three cells pull them back. The same
 phase sends a header of target 3, a header of length 0, a descriptor of kind
-5, and passes of n = 0 and n = 49, none of which consumes an atom.
+5, passes of n = 0 and n = 49, a grid pass along axis 3, a restriction along
+y of three points and a readout of no words, none of which consumes an atom
+or writes a word. Its two readouts are sent as one stream of eight
+descriptor words under headers of one, five and two words.
+
+The ``quarter`` case gives each of home atoms 0 to 11, one in each tile in
+its last phase, four neighbors outside the home cell: one at r2[35:4] =
+``CUTOFF`` - 1, one at ``CUTOFF``, and one on each side within 128, all with
+full-scale charges. The generator checks that each of these pairs adds a
+nonzero force when it is inside. A tile whose cutoff is one too low drops
+the first pair, and one whose cutoff is one too high takes the second, so
+any wrong cutoff register or compare in a tile moves that tile's records.
 
 Workload
 --------
@@ -226,9 +245,12 @@ Rules taken where the interface leaves a choice
    * - ``STATUS.DONE`` in a phase without descriptors
      - BUSY never rises, so DONE keeps its value. The ``axi`` case uses this
        to check that DONE was cleared.
-   * - Grid regions that run past word 2,047, a readout count of 0 or above
-       2,048, or a grid pass with no enabled tile
+   * - Grid regions that run past word 2,047
      - Not used by the cases. The model refuses them.
+   * - A grid pass with a field out of range or no enabled tile, and a
+       readout count of 0 or above 2,048
+     - ``STATUS.ERROR`` is set and the descriptor is skipped, as for a
+       short-range pass with n out of range.
    * - Order of results across descriptors
      - A barrier line stands between force records and readout beats
        wherever one follows the other. Force records of consecutive passes

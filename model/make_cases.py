@@ -515,6 +515,13 @@ def case_grid():
     fourth.descriptor(readout_descriptor(1534, 2))
     fourth.descriptor(readout_descriptor(1152, 384))
     fourth.descriptor(readout_descriptor(1536, 384))
+
+    # The same points as lines of eight along y and z, four to a tile, so that the far window taps hold
+    # points of the line itself
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Y, 384, 1152, 4, 8, 24))
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Z, 0, 1536, 4, 24, 8))
+    fourth.descriptor(readout_descriptor(1152, 192))
+    fourth.descriptor(readout_descriptor(1536, 192))
     fourth.read(STATUS_ADDRESS)
     return case
 
