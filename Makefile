@@ -41,7 +41,7 @@ endef
 .NOTPARALLEL:
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
-	groute-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+	groute-top route-top final-top views-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
@@ -115,6 +115,8 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds
 ir-top: $(TOP)/ir.rpt
 
 # The top reads the tile's port view in place of the tile's own files (msm_tile.sv and tile_*.sv).
@@ -139,13 +141,38 @@ $(TOP)/cts.odb: $(TOP)/place.odb FORCE
 		constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/cts.tcl,$(TOP)/cts.log)
 
-$(TOP)/groute.odb: $(TOP)/place.odb FORCE
-	$(call stage,groute-top,$< $(common) $(addprefix flow/msm_top/,config.tcl groute.tcl),\
+$(TOP)/groute.odb: $(TOP)/cts.odb FORCE
+	$(call stage,groute-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
+		$(addprefix flow/msm_top/,config.tcl groute.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/groute.tcl,$(TOP)/groute.log)
+
+$(TOP)/route.odb: $(TOP)/groute.odb FORCE
+	$(call stage,route-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
+		$(addprefix flow/msm_top/,config.tcl route.tcl),\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/route.tcl,$(TOP)/route.log)
+
+$(TOP)/final.odb: $(TOP)/route.odb FORCE
+	$(call stage,final-top,$< $(common) flow/common/final.tcl $(addprefix flow/msm_top/,config.tcl final.tcl),\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/final.tcl,$(TOP)/final.log)
+
+# The SRAM model has no layout, so its cells stay empty in the GDS.
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/msm_tile.gds FORCE
+	$(call stage,gds-top,$(TOP)/final.def $(TILE)/msm_tile.gds $(TILE)/msm_tile.lef scripts/stream_gds.py,\
+		$(PYTHON_EXE) scripts/stream_gds.py $(TOP)/final.def $@ --top msm_top \
+		--lef $(TILE)/msm_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		--macro-gds $(TILE)/msm_tile.gds --empty fakeram_256x64,$(TOP)/gds.log)
 
 $(TOP)/ir.rpt: $(TOP)/place.odb FORCE
 	$(call stage,ir-top,$< $(common) $(addprefix flow/msm_top/,config.tcl ir.tcl) signoff/msm_top.toml,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/ir.tcl,$(TOP)/ir.log)
+
+# Hand-off views of the top, one corner a session, from its final layout
+views-top: $(TOP)/msm_top.lef
+
+$(TOP)/msm_top.lef: $(TOP)/final.gds FORCE
+	$(call stage,views-top,$(TOP)/final.odb $(TOP)/final.gds $(TOP)/msm_top.spef $(common) flow/common/cts.tcl \
+		flow/common/final.tcl flow/msm_top/config.tcl flow/msm_top/abstract.tcl constraints/msm_top.func.sdc,\
+		bash -c 'for corner in SS TT FF; do env LEVEL=msm_top CORNER=$$corner $(OPENROAD) flow/msm_top/abstract.tcl || exit 1; done',$(TOP)/views.log)
 
 # Sign-off before routing
 EARLY_TILE ?= $(TILE)/place.odb
@@ -247,7 +274,8 @@ own-checks:
 SIGNOFF_STEPS = \
 	"$(MAKE) $(TILE)/final.gds" \
 	"$(MAKE) abstract-tile ABSTRACT_SOURCE=$(TILE)/final.odb" \
-	"$(MAKE) $(TOP)/final.gds" \
+	"$(MAKE) $(TOP)/final.gds ABSTRACT_SOURCE=$(TILE)/final.odb" \
+	"$(MAKE) views-top ABSTRACT_SOURCE=$(TILE)/final.odb" \
 	"$(SIGNOFF) signoff/msm_tile.toml" \
 	"$(SIGNOFF) signoff/msm_top.toml" \
 	"$(MAKE) own-checks"

@@ -39,3 +39,35 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.66
 set setup_margin 0
+
+# Clock tree
+# RVT buffers, as for the flops. The limit is signoff's clock-pin slew at the typical corner, which
+# the tree report holds the slow corner to.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_buffer_distance 30
+set clock_branch_distance 15
+set clock_slew_limit 60
+set cts_setup_margin 10
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+
+# Port-fed clock gates
+# Each drives its registers through a buffer and two leaf buffers. Its latest register may sit
+# this far after the mean arrival (slow corner), inside the port window of 44 ps (5% of the
+# period), so that the enables from the port inputs get the most time.
+set port_gate_root BUFx12f_ASAP7_75t_R
+set port_gate_leaf BUFx16f_ASAP7_75t_R
+set port_gate_parts 2
+set port_gate_limit 38
+
+# Hold margin
+# Flat timing at the top reads hold inside the tile 4 to 6 ps worse than the tile alone.
+set hold_margin 8
+
+# Routing
+# Signals on M2 to M6 and the clock on M4 to M6, as set for placement. The lower layers keep some
+# room for the pins and the rails.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_setup_margin 5
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,41 @@
+# Routing steps shared by the levels
+
+# Timing at the slow corner with the scan enable held, hold with it free, as after the tree
+proc report_stage_timing {sdc out stage} {
+    read_functional_constraints $sdc 0
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $out/${stage}_paths.rpt
+    report_worst_slack -max
+    report_tns
+    read_functional_constraints $sdc 1
+    report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $out/${stage}_hold_paths.rpt
+    report_worst_slack -min
+    read_functional_constraints $sdc 0
+}
+
+# Repair on the global routes
+# Setup with the scan enable held and hold with it free, as after the tree. The cells that repair
+# adds or moves are legalized and their nets routed again incrementally.
+proc repair_on_global_routes {sdc setup_margin hold_margin} {
+    estimate_parasitics -global_routing
+    read_functional_constraints $sdc 0
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    read_functional_constraints $sdc 1
+    repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# Detailed routing, then filler cells in every gap of the rows
+# Fill goes in after routing, as in the kit's flow. The fillers have no pins, and decap cells,
+# which have, are left out, since added after routing they can break spacing to the wires.
+proc route_and_fill {out fill_cells} {
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file $out/antennas.rpt
+}
