@@ -23,3 +23,5 @@ ir-top-3,838c31e,placement static IR,59179,9874,52.5,,,,,,,316,2.53,place-top-4.
 place-top-5,b1efb11,placement,60449,,,-333,-109592,,,,4.7,1846,3.05,place-top-5.rst
 synth-top-2,548508e,synthesis,49738,7811,,-277,-762,,,,6.4,124,0.33,synth-top-2.rst
 cts-top-1,b1efb11,clock tree (trial),,,,-539,-262924,-162,,,,,,cts-top-1.rst
+place-top-8,99842df,placement,53663,,52.4,-44.3,-53,,,,2.2,1163,3.00,place-top-8.rst
+cts-top-2,99842df,clock tree,,,,-248,-12928,-126,,,,3079,4.29,cts-top-2.rst

@@ -35,9 +35,52 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# South edge pin tracks
+# Pins stand on the M5 tracks (0.048 um pitch from 0.012 um) and keep two tracks apart, as the
+# floorplan spaces them. The tracks that other south pins hold are taken.
+proc south_track_x {track} {
+  expr {$track * 0.048 + 0.012}
+}
+
+proc south_pin_tracks {} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] == 0} {
+          lappend taken [expr {round(([ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - 0.012) / 0.048)}]
+        }
+      }
+    }
+  }
+  return $taken
+}
+
+proc free_south_track {x_dbu taken} {
+  set track [expr {round(([ord::dbu_to_microns $x_dbu] - 0.012) / 0.048)}]
+  for {set step 0} {1} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < 2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+}
+
 # Chain element: {in_iterm x y out_iterm}
 proc stitch_top_chains {chains axi_chains {column_width 6.0}} {
-  global scan_flop_cell
+  global scan_flop_cell edge_pin_layer
   set block [ord::get_db_block]
   set column_dbu [expr {int($column_width * [$block getDbUnitsPerMicron])}]
 
@@ -80,10 +123,21 @@ proc stitch_top_chains {chains axi_chains {column_width 6.0}} {
   }
 
   set dropped {}
+  set taken [south_pin_tracks]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set ordered {}
     foreach element [order_chain [lmap e [lindex $groups $chain] { list $e [lindex $e 1] [lindex $e 2] }] $column_dbu] {
       lappend ordered [lindex $element 0]
+    }
+
+    # The chain's ports go on the south edge below its two ends, which lie at the foot of its
+    # stripe. Left at the hub, the ends of the outer stripes were 300 um from their ports, too
+    # far for the functional mode's port budget.
+    foreach {port element} [list "scan_in\[$chain\]" [lindex $ordered 0] "scan_out\[$chain\]" [lindex $ordered end]] {
+      set track [free_south_track [lindex $element 1] $taken]
+      lappend taken $track
+      place_pin -pin_name $port -layer $edge_pin_layer -location "[south_track_x $track] 0" \
+        -pin_size {0.024 0.2} -force_to_die_boundary
     }
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach element $ordered {

@@ -99,12 +99,66 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
+# Port registers toward the mean
+# The builder pads small branches past the mean, and leaves some port registers early. Padding is
+# trimmed where every register below arrives late. A port register that arrives more than 25 ps
+# before the mean then gets a buffer in front of its clock pin, one a round, since the port
+# budgets count from the mean in both directions.
+set ::clock_tree_built 1
+read_functional_constraints constraints/$level.func.sdc 0
+trim_clock_padding clk
+proc delay_early_port_registers {clock limit buffer_cell} {
+  set ports [lmap pin [port_register_clock_pins] { get_full_name $pin }]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set corner [lindex [dict keys $means] 0]
+    set mean [dict get $means $corner]
+    set by_name {}
+    dict for {pin corners} $latencies {
+      dict set by_name [get_full_name $pin] [dict get $corners $corner]
+    }
+    set early {}
+    foreach name $ports {
+      if {![dict exists $by_name $name]} {
+        continue
+      }
+      if {[sta::time_sta_ui [expr {[dict get $by_name $name] - $mean}]] < -$limit} {
+        set pin [sta::find_pin $name]
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      }
+    }
+    if {![dict size $early]} {
+      break
+    }
+    dict for {net pins} $early {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set x [ord::dbu_to_microns [expr {round($x / [llength $pins])}]]
+      set y [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name port_clock_delay
+      incr added
+    }
+  }
+  puts "port registers: $added delay buffers in front of early clock pins"
+}
+delay_early_port_registers clk 25 BUFx4_ASAP7_75t_L
+global_connect
+detailed_placement -max_displacement {1000 400}
+estimate_parasitics -placement
+report_port_register_skew clk
+
 # axi_clk against clk
 # The register block's clk flops and the axi_clk flops exchange data every cycle, so delay
 # buffers go in at the axi_clk root until its mean arrival is within 30 ps of theirs. Each round
 # adds four fifths of the estimated count, so the delay closes in from below.
-set ::clock_tree_built 1
-read_functional_constraints constraints/$level.func.sdc 0
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {

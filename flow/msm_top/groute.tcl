@@ -1,13 +1,16 @@
-# msm_top global route: place.odb -> groute.odb (congestion report and map)
+# msm_top global route and repair on the routes: cts.odb -> groute.odb
 
 set level msm_top
-set corners {SS}
+set corners {SS FF}
 set out build/$level
-read_db $out/place.odb
+suppress_message STA 1111
+read_db $out/cts.odb
 source flow/common/setup.tcl
+source flow/common/cts.tcl
+source flow/common/route.tcl
 source flow/$level/config.tcl
-set ::flow_scan_free 1
-read_constraints constraints/$level.func.sdc
+set ::clock_tree_built 1
+read_functional_constraints constraints/$level.func.sdc 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -59,12 +62,39 @@ puts $summary
 set channel [open $out/groute.rpt a]
 puts $channel $summary
 close $channel
+if {$congested} {
+  error "global route left $congested congested gcells"
+}
 
 # Timing on the routes
 estimate_parasitics -global_routing
-tee -append -file $out/groute.rpt {report_worst_slack -max}
-tee -append -file $out/groute.rpt {report_tns}
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $out/groute_paths.rpt
+report_stage_timing constraints/$level.func.sdc $out groute_before_repair
+
+# Repair on the routes
+# Setup with the scan enable held and hold with it free, as after the tree. Legalization searches
+# further than its default, since cells beside the macros can lie far from a free site.
+set route_setup_margin 5
+set hold_margin 10
+read_functional_constraints constraints/$level.func.sdc 0
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+read_functional_constraints constraints/$level.func.sdc 1
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_connect
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Reports
+report_clock_skew
+report_port_register_skew clk
+report_port_register_skew axi_clk
+report_clock_slew clk 60
+report_clock_slew axi_clk 60
+report_stage_timing constraints/$level.func.sdc $out groute
+check_placement -verbose
+report_design_area
 write_db $out/groute.odb
 
 # Congestion map, when run with the GUI
