@@ -87,8 +87,12 @@ $(TILE)/groute.odb: $(TILE)/cts.odb FORCE
 		constraints/msm_tile.func.sdc,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/groute.tcl,$(TILE)/groute.log)
 
-$(TILE)/route.odb: $(TILE)/groute.odb FORCE
-	$(call stage,route-tile,$< $(tile_base) flow/common/cts.tcl flow/common/route.tcl flow/msm_tile/route.tcl,\
+$(TILE)/droute.odb: $(TILE)/groute.odb FORCE
+	$(call stage,droute-tile,$< $(tile_base) flow/common/cts.tcl flow/common/route.tcl flow/msm_tile/droute.tcl,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/droute.tcl,$(TILE)/droute.log)
+
+$(TILE)/route.odb: $(TILE)/droute.odb FORCE
+	$(call stage,route-tile,$< $(tile_base) flow/msm_tile/route.tcl,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/route.tcl,$(TILE)/route.log)
 
 $(TILE)/final.odb: $(TILE)/route.odb FORCE
@@ -146,9 +150,13 @@ $(TOP)/groute.odb: $(TOP)/cts.odb FORCE
 		$(addprefix flow/msm_top/,config.tcl groute.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/groute.tcl,$(TOP)/groute.log)
 
-$(TOP)/route.odb: $(TOP)/groute.odb FORCE
-	$(call stage,route-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
-		$(addprefix flow/msm_top/,config.tcl route.tcl),\
+$(TOP)/droute.odb: $(TOP)/groute.odb FORCE
+	$(call stage,droute-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
+		$(addprefix flow/msm_top/,config.tcl droute.tcl),\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/droute.tcl,$(TOP)/droute.log)
+
+$(TOP)/route.odb: $(TOP)/droute.odb FORCE
+	$(call stage,route-top,$< $(common) $(addprefix flow/msm_top/,config.tcl route.tcl),\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/route.tcl,$(TOP)/route.log)
 
 $(TOP)/final.odb: $(TOP)/route.odb FORCE

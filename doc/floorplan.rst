@@ -236,9 +236,11 @@ Pins
    * - ``fill_*``, ``res_*``
      - north, centred on the hub
      - M5, 0.096 um
-   * - ``s_axi_*``, ``scan_*``, ``rst_n``, ``s_axi_aresetn``, ``clk``,
-       ``axi_clk``
+   * - ``s_axi_*``, ``rst_n``, ``s_axi_aresetn``, ``clk``, ``axi_clk``
      - south, centred on the hub, ``clk`` and ``axi_clk`` in the middle
+     - M5, 0.096 um
+   * - ``scan_in``, ``scan_out``
+     - south, each below the end of its chain, once the chains are stitched
      - M5, 0.096 um
    * - ``east_in``
      - west, in the pass channel
@@ -373,7 +375,11 @@ drops over a tile can be 60 um from the nearest row, so legalization may move
 cells up to 1,000 sites and 400 rows. ``flow/msm_top/chains.tcl`` threads the
 chains: chains 0 to 14 each take a stripe of the ``clk`` flops, west to east,
 and three or four of the tiles' 48 chains, and chain 15 holds the 95
-``axi_clk`` flops, so no chain changes clock.
+``axi_clk`` flops, so no chain changes clock. Each chain's ``scan_in`` and
+``scan_out`` then move to the south edge below its first and last element,
+on the nearest free track. At the hub, the ports of the outer stripes were
+300 um from their chain ends, and the functional mode's 400 ps port budget
+failed there (``place-top-8``).
 
 The column stages land under their columns without a fence:
 

@@ -25,3 +25,5 @@ synth-top-2,548508e,synthesis,49738,7811,,-277,-762,,,,6.4,124,0.33,synth-top-2.
 cts-top-1,b1efb11,clock tree (trial),,,,-539,-262924,-162,,,,,,cts-top-1.rst
 place-top-8,99842df,placement,53663,,52.4,-44.3,-53,,,,2.2,1163,3.00,place-top-8.rst
 cts-top-2,99842df,clock tree,,,,-248,-12928,-126,,,,3079,4.29,cts-top-2.rst
+place-top-9,99842df,placement,53577,,,-8.2,-15,,,,2.2,1085,3.00,place-top-9.rst
+groute-top-3,99842df,global route (first pass),,,,,,,10242,,,129,,groute-top-3.rst

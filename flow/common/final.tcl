@@ -14,6 +14,15 @@ proc extract_to_spef {spef} {
 # The netlist leaves out the cells that have no logic (taps and fill).
 proc write_final_layout {out} {
     global_connect
+
+    # A netlist cannot hold a net and an instance of one name, as the local clock trees of the
+    # port-fed gates have, so such nets get a suffix.
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+        }
+    }
     write_db $out/final.odb
     write_def $out/final.def
     set physical {}

@@ -28,14 +28,3 @@ proc repair_on_global_routes {sdc setup_margin hold_margin} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
-
-# Detailed routing, then filler cells in every gap of the rows
-# Fill goes in after routing, as in the kit's flow. The fillers have no pins, and decap cells,
-# which have, are left out, since added after routing they can break spacing to the wires.
-proc route_and_fill {out fill_cells} {
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    check_antennas -report_file $out/antennas.rpt
-}

@@ -70,4 +70,3 @@ set hold_margin 8
 # room for the pins and the rails.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_setup_margin 5
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

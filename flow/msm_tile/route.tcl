@@ -1,22 +1,20 @@
-# msm_tile detailed route and fill: groute.odb -> route.odb
+# msm_tile fill and checks after routing: droute.odb -> route.odb
 
 set level msm_tile
 set corners {SS}
 set out build/$level
-read_db $out/groute.odb
+read_db $out/droute.odb
 source flow/common/setup.tcl
-source flow/common/cts.tcl
-source flow/common/route.tcl
 source flow/$level/config.tcl
 
-# Detailed route
-# The routes are saved before fill, so that a failure in the steps after keeps them.
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-write_db $out/droute.odb
-
 # Fill
-# Fill goes in after routing, as in the kit's flow. The fillers have no pins, and decap cells,
-# which have, are left out, since added after routing they can break spacing to the wires.
+# Fill goes in after routing, as in the kit's flow. Each Vt needs fillers of its own implant, and
+# decap cells, which have pins, are left out, since added after routing they can break spacing to
+# the wires.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -1,20 +1,18 @@
-# msm_top detailed route and fill: groute.odb -> route.odb
+# msm_top fill and checks after routing: droute.odb -> route.odb
 
 set level msm_top
 set corners {SS}
 set out build/$level
-read_db $out/groute.odb
+read_db $out/droute.odb
 source flow/common/setup.tcl
-source flow/common/cts.tcl
-source flow/common/route.tcl
 source flow/$level/config.tcl
 
-# Detailed route
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-write_db $out/droute.odb
-
 # Fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each Vt needs fillers of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -1,0 +1,13 @@
+# msm_tile detailed route: groute.odb -> droute.odb
+
+set level msm_tile
+set corners {SS}
+set out build/$level
+read_db $out/groute.odb
+source flow/common/setup.tcl
+source flow/common/cts.tcl
+source flow/common/route.tcl
+source flow/$level/config.tcl
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+write_db $out/droute.odb
