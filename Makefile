@@ -40,8 +40,8 @@ endef
 # Stages run one at a time, each with THREADS threads, so make -j gains nothing.
 .NOTPARALLEL:
 
-.PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
-	groute-top route-top final-top views-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile droute-tile route-tile eco-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
+	groute-top droute-top route-top final-top views-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
@@ -73,7 +73,9 @@ $(TILE)/gplace.odb: $(TILE)/floorplan.odb FORCE
 # Clock tree, routing and the final layout
 cts-tile: $(TILE)/cts.odb
 groute-tile: $(TILE)/groute.odb
+droute-tile: $(TILE)/droute.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.gds
 views-tile:
 	$(MAKE) abstract-tile ABSTRACT_SOURCE=$(TILE)/final.odb
@@ -95,7 +97,13 @@ $(TILE)/route.odb: $(TILE)/droute.odb FORCE
 	$(call stage,route-tile,$< $(tile_base) flow/msm_tile/route.tcl,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/route.tcl,$(TILE)/route.log)
 
-$(TILE)/final.odb: $(TILE)/route.odb FORCE
+# Timing ECO on the routed tile: cells swapped to a faster Vt of the same footprint
+$(TILE)/eco.odb: $(TILE)/route.odb FORCE
+	$(call stage,eco-tile,$< $(tile_base) flow/common/cts.tcl flow/common/final.tcl flow/msm_tile/eco.tcl \
+		constraints/msm_tile.func.sdc,\
+		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/eco.tcl,$(TILE)/eco.log)
+
+$(TILE)/final.odb: $(TILE)/eco.odb FORCE
 	$(call stage,final-tile,$< $(tile_base) flow/common/final.tcl flow/msm_tile/final.tcl,\
 		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/final.tcl,$(TILE)/final.log)
 
@@ -119,6 +127,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
+droute-top: $(TOP)/droute.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds
 ir-top: $(TOP)/ir.rpt

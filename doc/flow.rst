@@ -34,14 +34,45 @@ the previous database) differs from the stamp stored beside its output.
      - ``flow/<level>/place.tcl``
      - ``floorplan.odb``
      - ``place.odb``: global placement, scan stitch, repair, detailed placement
-   * - ``groute-top``, ``ir-top``
-     - ``flow/msm_top/groute.tcl``, ``ir.tcl``
+   * - ``ir-top``
+     - ``flow/msm_top/ir.tcl``
      - ``place.odb``
-     - congestion map, static IR drop
-   * - ``abstract-tile``
+     - static IR drop with estimated currents
+   * - ``cts-tile``, ``cts-top``
+     - ``flow/<level>/cts.tcl``
+     - ``place.odb``
+     - ``cts.odb``: clock trees, arrivals trimmed, setup and hold repair
+   * - ``groute-tile``, ``groute-top``
+     - ``flow/<level>/groute.tcl``
+     - ``cts.odb``
+     - ``groute.odb``: global routes, repair on the routes, congestion
+   * - ``droute-tile``, ``droute-top``
+     - ``flow/<level>/droute.tcl``
+     - ``groute.odb``
+     - ``droute.odb``: detailed routes
+   * - ``route-tile``, ``route-top``
+     - ``flow/<level>/route.tcl``
+     - ``droute.odb``
+     - ``route.odb``: fill of every Vt, placement and antenna checks
+   * - ``eco-tile``
+     - ``flow/msm_tile/eco.tcl``
+     - ``route.odb``
+     - ``eco.odb``: cells on paths within 2 ps of failing at SS moved one Vt
+       faster, with the routes kept
+   * - ``final-tile``, ``final-top``
+     - ``flow/<level>/final.tcl``, ``scripts/stream_gds.py``
+     - ``eco.odb`` (tile), ``route.odb`` (top)
+     - ``final.odb``, DEF, netlist, SPEF, layout picture, ``final.gds``
+   * - ``abstract-tile``, ``views-tile``
      - ``flow/msm_tile/abstract.tcl``
-     - ``place.odb`` (later the routed tile)
-     - ``msm_tile.lef``, ``msm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``place.odb``, ``cts.odb`` or the final layout
+     - ``msm_tile.lef``, ``msm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, one
+       corner a session; from the final layout also SDC, GDS, netlist and
+       the timing reports of each corner
+   * - ``views-top``
+     - ``flow/msm_top/abstract.tcl``
+     - the final layout
+     - ``msm_top.lef``, Liberty of each corner, SDC, GDS, netlist
 
 ``make early-tile`` and ``make early-top`` run the sign-off command on the
 placed database with ``--early``. ``make checks`` runs the project's own

@@ -27,3 +27,5 @@ place-top-8,99842df,placement,53663,,52.4,-44.3,-53,,,,2.2,1163,3.00,place-top-8
 cts-top-2,99842df,clock tree,,,,-248,-12928,-126,,,,3079,4.29,cts-top-2.rst
 place-top-9,99842df,placement,53577,,,-8.2,-15,,,,2.2,1085,3.00,place-top-9.rst
 groute-top-3,99842df,global route (first pass),,,,,,,10242,,,129,,groute-top-3.rst
+route-tile-1,a96cea1,final layout,41408,6255,66,-1.6,-2.5,2.7,0,0,6.6,3553,13.56,route-tile-1.rst
+eco-tile-1,a96cea1,ECO (Vt swaps),41408,,,-0.8,-0.8,,,,,100,1.06,eco-tile-1.rst

@@ -10,19 +10,22 @@ proc extract_to_spef {spef} {
     write_spef $spef
 }
 
-# Database, DEF and netlist of the finished layout
-# The netlist leaves out the cells that have no logic (taps and fill).
-proc write_final_layout {out} {
-    global_connect
-
-    # A netlist cannot hold a net and an instance of one name, as the local clock trees of the
-    # port-fed gates have, so such nets get a suffix.
+# A netlist or SPEF cannot hold a net and an instance of one name, as the local clock trees of the
+# port-fed gates have, so such nets get a suffix.
+proc rename_clashing_nets {} {
     set block [ord::get_db_block]
     foreach net [$block getNets] {
         if {[$block findInst [$net getName]] ne "NULL"} {
             $net rename "[$net getName]_net"
         }
     }
+}
+
+# Database, DEF and netlist of the finished layout
+# The netlist leaves out the cells that have no logic (taps and fill).
+proc write_final_layout {out} {
+    global_connect
+    rename_clashing_nets
     write_db $out/final.odb
     write_def $out/final.def
     set physical {}

@@ -1,0 +1,67 @@
+# msm_tile timing ECO on the routed tile: route.odb -> eco.odb
+
+set level msm_tile
+set corners {SS}
+set out build/$level
+read_db $out/route.odb
+source flow/common/setup.tcl
+source flow/common/cts.tcl
+source flow/common/final.tcl
+source flow/$level/config.tcl
+set ::clock_tree_built 1
+
+# Parasitics of the routes
+# The timer takes the extracted parasitics only from a SPEF, so they are written and read back.
+rename_clashing_nets
+extract_to_spef $out/eco.spef
+read_spef $out/eco.spef
+read_functional_constraints constraints/$level.func.sdc 0
+sta::set_gated_clk_checks_enabled 1
+
+# Faster Vt on the failing setup paths
+# A cell on a path with less than 2 ps of setup slack at SS moves one Vt faster (RVT to LVT, LVT
+# to SLVT). The twins have the same footprint and pins, so the routes stay as they are. Clock
+# gates and the clock network are left alone.
+set eco_margin 2.0
+set swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $eco_margin]
+  if {![llength $paths]} {
+    break
+  }
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[string match *_ASAP7_75t_R $master]} {
+        dict set cells $inst [string range $master 0 end-1]L
+      } elseif {[string match *_ASAP7_75t_L $master]} {
+        dict set cells $inst [string range $master 0 end-1]SL
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    break
+  }
+  dict for {inst master} $cells {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+  }
+  puts "eco round $round: [llength $paths] paths under $eco_margin ps, [dict size $cells] cells one Vt faster"
+}
+puts "eco: $swapped swaps"
+
+# Timing after the swaps
+# Hold is judged at the fast corner by the views and by sign-off.
+report_worst_slack -max
+report_tns
+write_db $out/eco.odb
