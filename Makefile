@@ -100,8 +100,8 @@ $(TILE)/route.odb: $(TILE)/droute.odb FORCE
 # Timing ECO on the routed tile: cells swapped to a faster Vt of the same footprint
 $(TILE)/eco.odb: $(TILE)/route.odb FORCE
 	$(call stage,eco-tile,$< $(tile_base) flow/common/cts.tcl flow/common/final.tcl flow/msm_tile/eco.tcl \
-		constraints/msm_tile.func.sdc,\
-		env LEVEL=msm_tile $(OPENROAD) flow/msm_tile/eco.tcl,$(TILE)/eco.log)
+		flow/msm_tile/eco_apply.tcl constraints/msm_tile.func.sdc,\
+		bash -c '$(OPENROAD) flow/msm_tile/eco.tcl && $(OPENROAD) flow/msm_tile/eco_apply.tcl',$(TILE)/eco.log)
 
 $(TILE)/final.odb: $(TILE)/eco.odb FORCE
 	$(call stage,final-tile,$< $(tile_base) flow/common/final.tcl flow/msm_tile/final.tcl,\

@@ -32,3 +32,27 @@ memory are those of the stage alone on six threads.
        the early sign-off of the top's constraints
    * - ``checks-fail.rst``
      - each project check and each flow stop, seen to fail on a bad input
+   * - ``place-tile-6.rst``, ``place-tile-7.rst``
+     - setup repair with the scan enable free, then held
+   * - ``cts-tile-1.rst``
+     - the tile's clock tree: slew, padding, the port-fed gates and repair
+   * - ``route-tile-1.rst``
+     - the tile routed, extracted and streamed, and its timing at each corner
+   * - ``eco-tile-1.rst``
+     - Vt swaps on the routed tile, and why the ECO no longer extracts the
+       database that it writes
+   * - ``signoff-tile-1.rst``, ``signoff-tile-2.rst``, ``signoff-tile-3.rst``
+     - the tile's sign-off runs before and after the ECO
+   * - ``synth-top-2.rst``
+     - the pipelined top RTL in synthesis
+   * - ``place-top-5.rst``
+     - setup at the top timed with the scan enable held
+   * - ``place-top-8.rst``, ``place-top-9.rst``
+     - the pipelined top placed, and the scan ports moved below the chain
+       ends
+   * - ``cts-top-1.rst``, ``cts-top-2.rst``
+     - the top's clock trees: SRAM clock pins, the axi_clk delay, padding and
+       the port registers
+   * - ``groute-top-3.rst``
+     - global route after the top's tree, and the overflow in the pass
+       channel

@@ -29,3 +29,5 @@ place-top-9,99842df,placement,53577,,,-8.2,-15,,,,2.2,1085,3.00,place-top-9.rst
 groute-top-3,99842df,global route (first pass),,,,,,,10242,,,129,,groute-top-3.rst
 route-tile-1,a96cea1,final layout,41408,6255,66,-1.6,-2.5,2.7,0,0,6.6,3553,13.56,route-tile-1.rst
 eco-tile-1,a96cea1,ECO (Vt swaps),41408,,,-0.8,-0.8,,,,,100,1.06,eco-tile-1.rst
+signoff-tile-2,a96cea1,sign-off (full),41408,6211,,-0.8,-0.8,2.7,,13672,6.6,2765,,signoff-tile-2.rst
+signoff-tile-3,a96cea1,sign-off (routing drc lvs slack),41408,6211,,-0.8,-0.8,2.7,,0,6.6,645,,signoff-tile-3.rst

@@ -1,4 +1,4 @@
-# msm_tile timing ECO on the routed tile: route.odb -> eco.odb
+# msm_tile timing ECO on the routed tile: route.odb -> eco_swaps.tcl (swaps found on the extracted layout)
 
 set level msm_tile
 set corners {SS}
@@ -24,6 +24,7 @@ sta::set_gated_clk_checks_enabled 1
 # gates and the clock network are left alone.
 set eco_margin 2.0
 set swapped 0
+set swaps {}
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
     -slack_max $eco_margin]
@@ -54,6 +55,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   dict for {inst master} $cells {
     $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend swaps [$inst getName] $master
     incr swapped
   }
   puts "eco round $round: [llength $paths] paths under $eco_margin ps, [dict size $cells] cells one Vt faster"
@@ -64,4 +66,9 @@ puts "eco: $swapped swaps"
 # Hold is judged at the fast corner by the views and by sign-off.
 report_worst_slack -max
 report_tns
-write_db $out/eco.odb
+
+# The swaps go onto the routed database in a session of its own, since extraction drops the
+# router's patches from the database it runs on.
+set file [open $out/eco_swaps.tcl w]
+puts $file "set swaps [list $swaps]"
+close $file
