@@ -165,7 +165,8 @@ beat taken to the last result beat, summed over its phases.
      - R1
    * - ``test=grid``
      - ``grid``
-     - restriction and prolongation along each axis with readouts; then ten
+     - restriction and prolongation along each axis with readouts, and a
+       fill and a readout from the odd word 2,041 that wrap; then ten
        passes of the bench's own on random points (many near full scale, so
        that sums saturate), random region sizes down to two-point lines,
        half of them chained on the last result, over a random set of enabled
@@ -281,6 +282,11 @@ Rules taken where the interface leaves a choice
        enabled tile, and a readout of 0 or more than 2,048 words
      - Skipped with ``STATUS.ERROR``, as a short-range pass with n out of
        range is.
+   * - Grid bank contents that no fill or pass has written since power-up
+     - Unknown, since the banks are SRAMs without reset. The cases never
+       read such a word, and the model stops with an error on a case that
+       does, in a pass or in a readout. The gate-level runs fill the banks
+       at random, so a case that read one would fail only there.
 
 What is not covered
 -------------------

@@ -491,10 +491,11 @@ def case_grid():
     second.descriptor(readout_descriptor(896, 1024))
     second.read(STATUS_ADDRESS)
 
-    # three tiles, a fill and a readout that wrap
+    # Three tiles, a fill and a readout that wrap. The banks are not reset, so the readout keeps to words that
+    # the fills have written: 2041 to 2047 and 0 here, 1 to 5 in the second phase.
     third = case.phase()
     third.write(TILE_EN_ADDRESS, QUARTER_TILES)
-    third.grid_fill(2044, [rng.randrange(MIN32, MAX32) for _ in range(16)])
+    third.grid_fill(2041, [rng.randrange(MIN32, MAX32) for _ in range(16)])
     third.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Z, 128, 1024, 8, 8, 8))
     third.descriptor(grid_descriptor(OP_PROLONG, AXIS_X, 1024, 1280, 8, 8, 4))
     third.descriptor(readout_descriptor(1024, 128))

@@ -309,7 +309,9 @@ class MsmTop:
 
     def __init__(self, num_tiles=NUM_TILES):
         self.num_tiles = num_tiles
-        self.grid = [0] * GRID_WORDS
+
+        # The grid banks are SRAMs with no reset, so a word is unknown (None) until a fill or a pass writes it
+        self.grid = [None] * GRID_WORDS
         self.table = [None] * 16
         self.reset()
 
@@ -548,6 +550,8 @@ class MsmTop:
 
         def read_point(x, y, z):
             word = self.grid[region_word(source, nx, ny, x, y, z)]
+            if word is None:
+                raise ModelError("grid pass reads a grid word that nothing has written since power-up")
             return signed(word >> (32 * (x & 1)), 32)
 
         results = {}
@@ -567,7 +571,7 @@ class MsmTop:
         for (x, y, z), value in results.items():
             address = region_word(destination, out_nx, out_ny, x, y, z)
             shift = 32 * (x & 1)
-            old = self.grid[address]
+            old = self.grid[address] or 0
             self.grid[address] = (old & ~(0xFFFFFFFF << shift)) | (unsigned(value, 32) << shift)
         self.log.append({"kind": "grid", "op": op, "axis": axis, "lines": len(lines),
                          "words_read": nx * ny * nz // 2, "words_written": out_nx * out_ny * out_nz // 2,
@@ -581,6 +585,8 @@ class MsmTop:
             self.log.append({"kind": "error", "words": words})
             return
         values = [self.grid[(first + i) % GRID_WORDS] for i in range(count)]
+        if None in values:
+            raise ModelError("grid readout of a grid word that nothing has written since power-up")
         if count % 2:
             values.append(0)
         beats = [values[i] | (values[i + 1] << 64) for i in range(0, len(values), 2)]

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from msm_model import (  # noqa: E402
     AXIS_X, AXIS_Y, AXIS_Z, CTRL_ADDRESS, COUNT_CLEAR_ADDRESS, CUTOFF_ADDRESS, OP_PROLONG, OP_RESTRICT,
     PAIRS_HI_ADDRESS, PAIRS_LO_ADDRESS, SEG_SHIFT_ADDRESS, STATUS_ADDRESS, TABLE_DATA_ADDRESS,
-    TABLE_INDEX_ADDRESS, TARGET_DESCRIPTOR, TARGET_GRID, TARGET_RING, TILE_EN_ADDRESS, MsmTop, accumulate,
+    TABLE_INDEX_ADDRESS, TARGET_DESCRIPTOR, TARGET_GRID, TARGET_RING, TILE_EN_ADDRESS, ModelError, MsmTop, accumulate,
     fill_header, force_record, grid_descriptor, pack_atom, pack_table_entry, pair_steps, pass_descriptor,
     prolong_line, readout_descriptor, restrict_line, round_half_even, signed, table_writes, unsigned)
 
@@ -174,6 +174,19 @@ def test_readout_odd_count_wraps():
     assert readout(block, 2047, 3) == [1 | (2 << 64), 3]
 
 
+def test_unwritten_grid_words_refused():
+    block = configured_block(flat_table(0))
+    send(block, TARGET_GRID, [1, 2, 3, 4], address=2046)
+    assert readout(block, 2046, 4) == [1 | (2 << 64), 3 | (4 << 64)]
+    for words in (readout_descriptor(2045, 2), grid_descriptor(OP_RESTRICT, AXIS_X, 2046, 8, 4, 1, 4)):
+        block.queue.clear()
+        try:
+            send(block, TARGET_DESCRIPTOR, words)
+        except ModelError:
+            continue
+        raise AssertionError(f"descriptor {words} read a grid word that was never written")
+
+
 # passes and registers
 
 def test_home_spread_and_records():
@@ -228,11 +241,11 @@ def test_grid_errors_skip():
         block.axi_write(STATUS_ADDRESS, 0x6)
         send(block, TARGET_DESCRIPTOR, words)
         assert block.axi_read(STATUS_ADDRESS) == 0x6 and block.log[-1]["kind"] == "error"
-    assert block.grid[64] == 0
+    assert block.grid[64] is None
 
     block.axi_write(TILE_EN_ADDRESS, 0)
     send(block, TARGET_DESCRIPTOR, grid_descriptor(OP_PROLONG, AXIS_X, 7, 64, 2, 1, 1))
-    assert block.log[-1]["kind"] == "error" and block.grid[64] == 0
+    assert block.log[-1]["kind"] == "error" and block.grid[64] is None
 
 
 def test_table_index_and_counters():
