@@ -43,6 +43,9 @@ memory are those of the stage alone on six threads.
        database that it writes
    * - ``signoff-tile-1.rst``, ``signoff-tile-2.rst``, ``signoff-tile-3.rst``
      - the tile's sign-off runs before and after the ECO
+   * - ``gatesim-tile-1.rst``
+     - why ``test=grid`` failed only at gate level, and the grid case that
+       reads only written words
    * - ``synth-top-2.rst``
      - the pipelined top RTL in synthesis
    * - ``place-top-5.rst``

@@ -36,8 +36,8 @@ parasitics, corners, electrical, clocks, constrained, sdc and exceptions.
      - ``test=grid`` on the synthesized and on the final netlist, from all
        three seeds: a result beat that matches no expected record at cycle
        7,221
-     - not found yet; the RTL runs, equivalence and the other 20 gate-level
-       runs pass
+     - the case read grid words that nothing had written, which the
+       gate-level runs fill at random (``gatesim-tile-1``)
    * - mutants
      - 25 of 30 over all tile logic (83.3%, bar 85%); control 95%
      - survivors in ``tile_pair`` (a cutoff register bit), ``tile_ctrl``
