@@ -41,7 +41,7 @@ endef
 .NOTPARALLEL:
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile droute-tile route-tile eco-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
-	groute-top droute-top route-top final-top views-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+	groute-top droute-top route-top final-top views-top tree-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
@@ -125,6 +125,7 @@ $(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) $(abstract_routed) FORCE
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+tree-top: $(TOP)/tree.odb
 cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
 droute-top: $(TOP)/droute.odb
@@ -149,7 +150,12 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb FORCE
 	$(call stage,place-top,$< $(common) $(addprefix flow/msm_top/,config.tcl chains.tcl place.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/place.tcl,$(TOP)/place.log)
 
-$(TOP)/cts.odb: $(TOP)/place.odb FORCE
+$(TOP)/tree.odb: $(TOP)/place.odb FORCE
+	$(call stage,tree-top,$< $(common) flow/common/cts.tcl $(addprefix flow/msm_top/,config.tcl chains.tcl tree.tcl) \
+		constraints/msm_top.func.sdc,\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/tree.tcl,$(TOP)/tree.log)
+
+$(TOP)/cts.odb: $(TOP)/tree.odb FORCE
 	$(call stage,cts-top,$< $(common) flow/common/cts.tcl $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl) \
 		constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/cts.tcl,$(TOP)/cts.log)
@@ -232,6 +238,8 @@ KIT_EMPTY := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SCAN_TILE ?= $(TILE)/final.v
 SCAN_TOP ?= $(TOP)/final.v
 RESET_TILE ?= $(TILE)/synth.v
+RESET_TILE_FINAL ?= $(TILE)/final.v
+RESET_TOP_FINAL ?= $(TOP)/final.v
 FLAT_TILE ?= build/signoff/msm_tile/layout/final.v
 FLAT_TOP ?= build/signoff/msm_top/layout/final.v
 POWER := build/signoff-power
@@ -249,7 +257,8 @@ scan-top: $(CELL_MODELS)
 		--models $(CELL_MODELS) tb/tile/icg_model.v tb/top/sram_model.v $(KIT_EMPTY)
 
 reset-check: $(CELL_MODELS)
-	env TILE_NETLIST=$(RESET_TILE) CELLS=$(CELL_MODELS) OUT=$(CHECKS)/reset scripts/reset_check.sh
+	env TILE_NETLIST=$(RESET_TILE) TILE_FINAL=$(RESET_TILE_FINAL) TOP_FINAL=$(RESET_TOP_FINAL) \
+		CELLS=$(CELL_MODELS) OUT=$(CHECKS)/reset scripts/reset_check.sh
 
 flat-timing:
 	env TOP_NETLIST=$(FLAT_TOP) TILE_NETLIST=$(FLAT_TILE) OUT=$(CHECKS)/flat-timing \

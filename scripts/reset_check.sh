@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus, on the RTL and on the tile's netlist (env TILE_NETLIST, CELLS, OUT)
+# Four-state reset check in Icarus, on the RTL and the netlists (env TILE_NETLIST, TILE_FINAL, TOP_FINAL, CELLS, OUT)
 set -u
 cd "$(dirname "$0")/.."
 
 out=${OUT:-build/checks/reset}
 tile_netlist=${TILE_NETLIST:-build/msm_tile/synth.v}
+tile_final=${TILE_FINAL:-build/msm_tile/final.v}
+top_final=${TOP_FINAL:-build/msm_top/final.v}
 cells=${CELLS:-build/checks/asap7_cells.v}
 mkdir -p "$out"
 
@@ -69,6 +71,10 @@ done
 run top-rtl reset_top_tb "+scan_defined" tb/reset/reset_top_tb.sv $models $(rtl_files design.json)
 run top-tile-netlist reset_top_tb "+scan_defined" tb/reset/reset_top_tb.sv $models $top_rtl "$cells" \
     "$empty" "$tile_netlist"
+
+# Final layouts of both levels
+run tile-final reset_tile_tb "" tb/reset/reset_tile_tb.sv $models "$cells" "$empty" "$tile_final"
+run top-final reset_top_tb "" tb/reset/reset_top_tb.sv $models "$cells" "$empty" "$tile_final" "$top_final"
 
 echo "reset_check: $passed passed, $failed failed"
 if [ $failed -ne 0 ] || [ $passed -eq 0 ]; then

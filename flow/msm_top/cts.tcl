@@ -1,103 +1,16 @@
-# msm_top clock trees and repair: place.odb -> cts.odb
+# msm_top clock tree balancing and repair: tree.odb -> cts.odb
 
 set level msm_top
 set corners {SS FF}
 set out build/$level
-read_db $out/place.odb
+read_db $out/tree.odb
 source flow/common/setup.tcl
 source flow/$level/config.tcl
 source flow/$level/chains.tcl
 source flow/common/cts.tcl
-read_functional_constraints constraints/$level.func.sdc 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Tree settings
-# LVT buffers, and the tree's wires estimated on M5, where the tree is routed
-set clock_root_cell BUFx24_ASAP7_75t_L
-set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 50
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# registers around them. They join the register tree once it is built.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin [[$pin getNet] getName]
-    $pin disconnect
-  }
-}
-
-# Trees of clk and axi_clk
-# The tiles are macro sinks, balanced with the insertion delay that their Liberty gives.
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
-  -distance_between_buffers 30 -branching_point_buffers_distance 15 \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
-
-# SRAM clock pins on the register tree
-# Each pin gets a buffer of its own on the leaf net of the nearest ungated clk flop, since the
-# SRAM's clock pin alone loads a leaf more than its flops do.
-proc ungated {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[string match "ICG*" [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 1
-}
-foreach {pin net_name} $sram_clock_pins {
-  lassign [pin_centre $pin] x y
-  set best "NULL"
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop_cell} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {![ungated $net] || [clock_source $clock_pin] ne "clk"} {
-      continue
-    }
-    lassign [pin_centre $clock_pin] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no leaf net found for [[$pin getInst] getName]/clk"
-  }
-  set driver_name sram_clock_[llength [$block getInsts]]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $driver_name]
-  set net [odb::dbNet_create $block ${driver_name}_net]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $best
-  [$driver findITerm Y] connect $net
-  $pin connect $net
-  $driver setLocation [expr {$x - 2000}] $y
-  $driver setPlacementStatus PLACED
-  if {[clock_source $pin] ne "clk"} {
-    error "[[$pin getInst] getName]/clk landed on [$best getName], which is not on clk"
-  }
-  puts "[[$pin getInst] getName]/clk on [$best getName], [ord::dbu_to_microns $best_distance] um from the nearest flop"
-}
-global_connect
-detailed_placement -max_displacement {1000 400}
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
-estimate_parasitics -placement
 
 # Port registers toward the mean
 # The builder pads small branches past the mean, and leaves some port registers early. Padding is
@@ -107,6 +20,230 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_functional_constraints constraints/$level.func.sdc 0
 trim_clock_padding clk
+
+# Subtrees toward the mean
+# The builder hangs the clock gates on the tiles' tree and balances them coarsely, so whole
+# gated subtrees and the far ends of the register tree arrive up to 165 ps before or 90 ps after
+# the mean. A subtree whose registers all arrive late moves up past its parent buffer, or loses
+# a delay buffer of an earlier round; one whose registers all arrive early gets delay buffers in
+# front of it. Cells above a tile's clock pin keep their place, since the tiles are balanced
+# against the registers already.
+set clock_balance_count 0
+proc clock_input_pin {inst} {
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} { set pin [$inst findITerm CLK] }
+  return $pin
+}
+
+proc clock_parent {inst} {
+  set input [clock_input_pin $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "NULL" }
+  set net [$input getNet]
+  if {[llength [$net getBTerms]]} { return "NULL" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "NULL" }
+  return [$driver getInst]
+}
+
+proc plain_clock_buffer {inst} {
+  expr {[string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay hoist_distance rounds} {
+  set block [ord::get_db_block]
+  set hoisted 0
+  set removed 0
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set corner [lindex [dict keys $means] 0]
+    set mean [dict get $means $corner]
+
+    # Earliest and latest register below each tree cell
+    array unset parent
+    array unset low
+    array unset high
+    array unset held
+    array unset depth
+    set offsets {}
+    set direct {}
+    dict for {pin corners} $latencies {
+      set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+      lappend offsets $offset
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      dict lappend direct [$inst getName] [list $offset [sta::sta_to_db_pin $pin]]
+      while {$inst ne "NULL"} {
+        set key [$inst getName]
+        if {[info exists low($key)]} {
+          set low($key) [expr {min($low($key), $offset)}]
+          set high($key) [expr {max($high($key), $offset)}]
+        } else {
+          set low($key) $offset
+          set high($key) $offset
+        }
+        if {![info exists parent($key)]} { set parent($key) [clock_parent $inst] }
+        set inst $parent($key)
+      }
+    }
+    # Cells above a macro's clock pin stay as they are
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "msm_tile"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        while {$cell ne "NULL"} {
+          set held([$cell getName]) 1
+          set cell [clock_parent $cell]
+        }
+      }
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "clock tree, round %d: registers %+.1f to %+.1f ps around the mean %.1f ps" \
+      $round [lindex $offsets 0] [lindex $offsets end] [sta::time_sta_ui $mean]]
+
+    # Topmost cells whose registers are all late or all early
+    set late {}
+    set early {}
+    foreach key [array names low] {
+      if {[info exists held($key)]} continue
+      set up $parent($key)
+      set up_key [expr {$up eq "NULL" ? "" : [$up getName]}]
+      if {$low($key) > $late_limit && !($up_key ne "" && [info exists low($up_key)] && $low($up_key) > $late_limit && ![info exists held($up_key)])} {
+        lappend late $key
+      }
+      if {$high($key) < -$early_limit && !($up_key ne "" && [info exists high($up_key)] && $high($up_key) < -$early_limit && ![info exists held($up_key)])} {
+        lappend early $key
+      }
+    }
+
+    set changes 0
+    set used {}
+    set selected {}
+    foreach key [concat $late $early] { dict set selected $key 1 }
+    foreach key $late {
+      set inst [$block findInst $key]
+      if {$inst eq "NULL"} continue
+      set input [clock_input_pin $inst]
+      if {[string match clock_balance_delay* $key]} {
+        set in_net [$input getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $in_net }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        incr changes
+        continue
+      }
+      set up $parent($key)
+      if {$up eq "NULL" || ![plain_clock_buffer $up]} continue
+      set up_input [clock_input_pin $up]
+      set grand_net [$up_input getNet]
+      if {$grand_net eq "NULL" || [dict exists $used [$grand_net getName]]} continue
+      set grand_driver [$grand_net getFirstOutput]
+      if {$grand_driver ne "NULL"} {
+        lassign [[$grand_driver getInst] getLocation] gx gy
+      } else {
+        lassign [[lindex [$grand_net getBTerms] 0] getFirstPinLocation] found gx gy
+      }
+      lassign [$inst getLocation] x y
+      if {abs($gx - $x) + abs($gy - $y) > [ord::microns_to_dbu $hoist_distance]} continue
+      dict set used [$grand_net getName] 1
+      $input disconnect
+      $input connect $grand_net
+      incr hoisted
+      incr changes
+    }
+    foreach key $early {
+      set inst [$block findInst $key]
+      if {$inst eq "NULL"} continue
+      set count [expr {max(1, int(-$high($key) / $buffer_delay))}]
+      lassign [$inst getLocation] x y
+      set pin [clock_input_pin $inst]
+      for {set i 0} {$i < $count} {incr i} {
+        set name clock_balance_delay_[incr ::clock_balance_count]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set feed [$pin getNet]
+        $pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      incr changes
+    }
+
+    # Registers on one net that arrive all late or all early, where their subtree is mixed
+    set groups 0
+    dict for {key items} $direct {
+      set inst [$block findInst $key]
+      if {$inst eq "NULL"} continue
+      set skip 0
+      for {set cell $inst} {$cell ne "NULL"} {set cell $parent([$cell getName])} {
+        if {[dict exists $selected [$cell getName]] || [info exists held([$cell getName])]} { set skip 1; break }
+        if {![info exists parent([$cell getName])]} break
+      }
+      if {$skip} continue
+      set values [lmap item $items { lindex $item 0 }]
+      set pins [lmap item $items { lindex $item 1 }]
+      set low_direct [tcl::mathfunc::min {*}$values]
+      set high_direct [tcl::mathfunc::max {*}$values]
+      if {$low_direct > $late_limit && [plain_clock_buffer $inst]} {
+        set feed [[clock_input_pin $inst] getNet]
+        if {$feed eq "NULL" || [dict exists $used [$feed getName]]} continue
+        dict set used [$feed getName] 1
+        foreach pin $pins { $pin disconnect; $pin connect $feed }
+        incr hoisted
+        incr changes
+        incr groups
+      } elseif {$high_direct < -$early_limit} {
+        set count [expr {max(1, int(-$high_direct / $buffer_delay))}]
+        set x 0
+        set y 0
+        foreach pin $pins {
+          lassign [$pin getAvgXY] found pin_x pin_y
+          incr x $pin_x
+          incr y $pin_y
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        for {set i 0} {$i < $count} {incr i} {
+          set name clock_balance_delay_[incr ::clock_balance_count]
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+          set net [odb::dbNet_create $block ${name}_net]
+          $net setSigType CLOCK
+          set feed [[lindex $pins 0] getNet]
+          [$buffer findITerm A] connect $feed
+          [$buffer findITerm Y] connect $net
+          foreach pin $pins { $pin disconnect; $pin connect $net }
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr added
+        }
+        incr changes
+        incr groups
+      }
+    }
+    puts "clock tree, round $round: [llength $late] late and [llength $early] early subtrees, $groups register groups, $changes changed"
+    if {!$changes} break
+    global_connect
+    detailed_placement -max_displacement {1000 400}
+  }
+  puts "clock tree: $hoisted cells moved up a buffer, $removed delay buffers taken out, $added delay buffers added"
+}
+balance_clock_tree clk 15 20 BUFx4_ASAP7_75t_L 35 60 6
+
+# Early port registers
 proc delay_early_port_registers {clock limit buffer_cell} {
   set ports [lmap pin [port_register_clock_pins] { get_full_name $pin }]
   set added 0
