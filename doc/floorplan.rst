@@ -502,7 +502,13 @@ arrival within 30 ps of theirs, so the crossings between the two clocks need
 no large hold padding. On the first trees this took a chain of 31 buffers
 for about 790 ps at SS (run ``cts-top-1``).
 
-The first trees left the top's port registers (the pass-through stages, the
-stream registers and the column stages) from -106 to +59 ps around the mean
-arrival at SS, against the 30 ps aimed at, and the tree reached about 920 ps
-of mean latency. Both are open.
+The builder hangs the clock gates on the tiles' tree, next to the tiles'
+clock pins, and balances whole gated subtrees only coarsely, so they arrive
+together but up to 165 ps before or 90 ps after the mean. After the tree, the
+balancing step finds the topmost tree cells under which every register is
+early or every register is late. An early one gets delay buffers in front of
+it. A late one is connected to the input of its parent buffer, so that it
+skips a buffer. Cells above a tile's clock pin are left alone. On the current
+placement this brings the registers to -60 to +57 ps around a mean of 846 ps
+at SS (run ``cts-top-4``). One column stage still reaches +47 ps, against the
+30 ps aimed at, and that stays open.

@@ -38,10 +38,19 @@ the previous database) differs from the stamp stored beside its output.
      - ``flow/msm_top/ir.tcl``
      - ``place.odb``
      - static IR drop with estimated currents
-   * - ``cts-tile``, ``cts-top``
-     - ``flow/<level>/cts.tcl``
+   * - ``cts-tile``
+     - ``flow/msm_tile/cts.tcl``
      - ``place.odb``
      - ``cts.odb``: clock trees, arrivals trimmed, setup and hold repair
+   * - ``tree-top``
+     - ``flow/msm_top/tree.tcl``
+     - ``place.odb``
+     - ``tree.odb``: clock trees, SRAM clock pins on the register tree
+   * - ``cts-top``
+     - ``flow/msm_top/cts.tcl``
+     - ``tree.odb``
+     - ``cts.odb``: subtrees balanced to the mean, ``axi_clk`` aligned, setup
+       and hold repair
    * - ``groute-tile``, ``groute-top``
      - ``flow/<level>/groute.tcl``
      - ``cts.odb``

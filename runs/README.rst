@@ -43,6 +43,9 @@ memory are those of the stage alone on six threads.
        database that it writes
    * - ``signoff-tile-1.rst``, ``signoff-tile-2.rst``, ``signoff-tile-3.rst``
      - the tile's sign-off runs before and after the ECO
+   * - ``signoff-tile-4.rst``
+     - the full recorded sign-off run of the final tile, which leaves slack
+       and mutants open
    * - ``gatesim-tile-1.rst``
      - why ``test=grid`` failed only at gate level, and the grid case that
        reads only written words
@@ -53,9 +56,13 @@ memory are those of the stage alone on six threads.
    * - ``place-top-8.rst``, ``place-top-9.rst``
      - the pipelined top placed, and the scan ports moved below the chain
        ends
+   * - ``place-top-10.rst``
+     - the top placed against the routed tile's views
    * - ``cts-top-1.rst``, ``cts-top-2.rst``
      - the top's clock trees: SRAM clock pins, the axi_clk delay, padding and
        the port registers
+   * - ``cts-top-4.rst``
+     - the top's subtrees balanced to the mean
    * - ``groute-top-3.rst``
      - global route after the top's tree, and the overflow in the pass
        channel

@@ -31,3 +31,6 @@ route-tile-1,a96cea1,final layout,41408,6255,66,-1.6,-2.5,2.7,0,0,6.6,3553,13.56
 eco-tile-1,a96cea1,ECO (Vt swaps),41408,,,-0.8,-0.8,,,,,100,1.06,eco-tile-1.rst
 signoff-tile-2,a96cea1,sign-off (full),41408,6211,,-0.8,-0.8,2.7,,13672,6.6,2765,,signoff-tile-2.rst
 signoff-tile-3,a96cea1,sign-off (routing drc lvs slack),41408,6211,,-0.8,-0.8,2.7,,0,6.6,645,,signoff-tile-3.rst
+place-top-10,728b5a8,placement,53624,,,-13.6,-15.6,,,,,1080,3.0,place-top-10.rst
+cts-top-4,728b5a8,clock tree and repair,,,,-74.1,-9974,-78.3,,,,3275,4.3,cts-top-4.rst
+signoff-tile-4,a96cea1,sign-off (full recorded),41408,6211,65.6,-0.8,-0.8,2.7,,0,6.6,4885,,signoff-tile-4.rst

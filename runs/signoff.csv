@@ -1,0 +1,22 @@
+name,figure,value
+msm_tile,bench_cycles,29276
+msm_tile,bench_idle_end_ns,7398.71
+msm_tile,bench_idle_start_ns,269.822
+msm_tile,bench_mean_home_group,44.17
+msm_tile,bench_pairs_per_cycle,10.956
+msm_tile,bench_quarterload_end_ns,17006.6
+msm_tile,bench_quarterload_start_ns,262.71
+msm_tile,bench_workload_end_ns,26288.6
+msm_tile,bench_workload_start_ns,262.71
+msm_tile,cell_area_um2,6210.89
+msm_tile,core_area_um2,9535.09
+msm_tile,die_area_um2,9916.73
+msm_tile,excepted_endpoints,0
+msm_tile,exceptions,2
+msm_tile,hold_slack_ns,0.002692
+msm_tile,period_ns,0.889
+msm_tile,power_mw,9.14154
+msm_tile,setup_slack_ns,-0.000832
+msm_tile,synth_cells,35677
+msm_tile,timed_endpoints,26192
+msm_tile,wire_length_um,165915
