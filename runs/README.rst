@@ -63,6 +63,9 @@ memory are those of the stage alone on six threads.
        the port registers
    * - ``cts-top-4.rst``
      - the top's subtrees balanced to the mean
+   * - ``groute-top-4.rst``, ``place-top-11.rst``
+     - the pass-through arrays and the hub's packing as the cause of the
+       overflow, and the placement that routes globally without it
    * - ``groute-top-3.rst``
      - global route after the top's tree, and the overflow in the pass
        channel

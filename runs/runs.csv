@@ -34,3 +34,5 @@ signoff-tile-3,a96cea1,sign-off (routing drc lvs slack),41408,6211,,-0.8,-0.8,2.
 place-top-10,728b5a8,placement,53624,,,-13.6,-15.6,,,,,1080,3.0,place-top-10.rst
 cts-top-4,728b5a8,clock tree and repair,,,,-74.1,-9974,-78.3,,,,3275,4.3,cts-top-4.rst
 signoff-tile-4,a96cea1,sign-off (full recorded),41408,6211,65.6,-0.8,-0.8,2.7,,0,6.6,4885,,signoff-tile-4.rst
+groute-top-4,728b5a8,global route (first pass),,,,,,,14844,,,,,groute-top-4.rst
+place-top-11,728b5a8,placement,,,,-13.5,-13.9,,0,,,1516,3.7,place-top-11.rst

@@ -46,7 +46,7 @@ proc south_pin_tracks {} {
   set block [ord::get_db_block]
   set taken {}
   foreach bterm [$block getBTerms] {
-    if {[string match scan_* [$bterm getName]]} {
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
       continue
     }
     foreach bpin [$bterm getBPins] {

@@ -37,6 +37,7 @@ set cell_power 0.45e-6
 # placement
 set place_density 0.62
 set pass_window 21.6
+set pass_flop_pitch 2.0
 set mouth_depth 4.32
 set scan_chains 16
 set axi_scan_chains 1

@@ -226,6 +226,8 @@ for {set i 0} {$i < $width} {incr i} {
 
 # pass-through stages: each stage a flop array in its window, bit i in the
 # row of its pins, found by tracing east_in[i] through the three stages
+# Each flop takes twice its width. Packed side by side, the west array left
+# no room for the bus's wires past its pins, and global routing overflowed there.
 proc trace_bit {block bit} {
   set cells {}
   set net [[$block findBTerm "east_in\[$bit\]"] getNet]
@@ -274,7 +276,7 @@ for {set i 0} {$i < $width} {incr i} {
     } else {
       set x [expr {$window_left($stage) + $filled($key)}]
     }
-    set filled($key) [expr {$filled($key) + $cell_w}]
+    set filled($key) [expr {$filled($key) + $pass_flop_pitch * $cell_w}]
     set row_y [um [expr {$y0 + $row * 0.27}]]
     $inst setOrient $row_orient($row_y)
     $inst setLocation [um [expr {floor($x / 0.054) * 0.054}]] $row_y

@@ -16,7 +16,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Global placement, tiles and SRAMs fixed by the floorplan
-global_placement -timing_driven -density $place_density
+# Routability-driven, since the hub's logic beside the SRAMs packed to 80% and overflowed at global route
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # Scan chains by location
