@@ -129,7 +129,10 @@ floorplan places in 21.6 um windows of the pass channel, at the west end
 (``u_pass_west``), under the hub (``u_pass_hub``) and at the east end
 (``u_pass_east``). Each bit is traced from ``east_in[i]`` through the three
 stages and sits in the row of its pins, so the bus runs straight along the
-channel. The arrays are fixed during global placement and legalized with the
+channel. Each flop takes twice its width in its row (``pass_flop_pitch``),
+so that the bus's wires can pass between the flops' pins. Packed side by
+side, the west array overflowed at global route (run ``groute-top-4``).
+The arrays are fixed during global placement and legalized with the
 rest. The rest of the pass channel is left open, for the repeaters of the bus
 and for the few cells of the AXI slave that spill south of the hub. A soft
 blockage over it kept that logic from spreading, and global placement
@@ -508,7 +511,9 @@ together but up to 165 ps before or 90 ps after the mean. After the tree, the
 balancing step finds the topmost tree cells under which every register is
 early or every register is late. An early one gets delay buffers in front of
 it. A late one is connected to the input of its parent buffer, so that it
-skips a buffer. Cells above a tile's clock pin are left alone. On the current
-placement this brings the registers to -60 to +57 ps around a mean of 846 ps
-at SS (run ``cts-top-4``). One column stage still reaches +47 ps, against the
-30 ps aimed at, and that stays open.
+skips a buffer. Cells above a tile's clock pin are left alone. This brings the
+registers to about -60 to +50 ps around the mean at SS (runs ``cts-top-4``
+and ``cts-top-5``). The west pass-through stage still arrives 46 ps late,
+since its branch along the south edge has no parent buffer near enough to
+move up to, and the repair that follows resizes clock gates and widens the
+spread again. Both stay open.

@@ -63,9 +63,17 @@ memory are those of the stage alone on six threads.
        the port registers
    * - ``cts-top-4.rst``
      - the top's subtrees balanced to the mean
+   * - ``checks-own-2.rst``
+     - the reset check on the final tile, and the tile's idle and
+       quarter-load power
+   * - ``cts-top-5.rst``
+     - the balanced tree on the routable placement, and why repair moved it
    * - ``groute-top-4.rst``, ``place-top-11.rst``
      - the pass-through arrays and the hub's packing as the cause of the
        overflow, and the placement that routes globally without it
+   * - ``groute-top-5.rst``
+     - the overflow that the tree and its repair bring back to the west
+       pass-through window
    * - ``groute-top-3.rst``
      - global route after the top's tree, and the overflow in the pass
        channel

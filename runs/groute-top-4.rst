@@ -17,15 +17,15 @@ routing pass alone, read on four threads, overflowed more than in
     M7   971080   118280   12.18%    0 /  4 /  516
     Total 6655531 1761451  26.47%   33 / 16 / 14844
 
-Hold buffers are gone from the west end of the pass channel (the tree
-added 36 in all), yet 983 congested gcells remain there, so the bus itself
-was the cause and not the buffers. The floorplan packs each pass-through
+Of the congested gcells, 983 lie in the west pass-through window. The
+tree stage's log counts 36 hold insertions, but each is a chain: its area
+grew 0.8%, and on the database of ``cts-top-5`` the window holds 1,740 hold
+buffers (``groute-top-5``). The floorplan also packs each pass-through
 stage's 288 flops side by side in the rows of their pins, which fills the
-first 10 um of the west window completely. Each row's inputs and outputs
-run over the same flops whose pins the router must reach. A band at the
-hub's west side (x from 270 to 300 um, y from 120 to 220 um), packed to
-80% with the SRAM read multiplexers, added 1,600 gcells. Timing-driven
-placement alone had pulled that logic to the SRAM pins.
+first 10 um of the west window completely. A band at the hub's west side
+(x from 270 to 300 um, y from 120 to 220 um), packed to 80% with the SRAM
+read multiplexers, added 1,600 gcells. Timing-driven placement alone had
+pulled that logic to the SRAM pins.
 
 The full stage ran 27 of its 50 extra iterations in 40 minutes without
 reporting an end and was stopped. The fixes go into placement

@@ -36,3 +36,5 @@ cts-top-4,728b5a8,clock tree and repair,,,,-74.1,-9974,-78.3,,,,3275,4.3,cts-top
 signoff-tile-4,a96cea1,sign-off (full recorded),41408,6211,65.6,-0.8,-0.8,2.7,,0,6.6,4885,,signoff-tile-4.rst
 groute-top-4,728b5a8,global route (first pass),,,,,,,14844,,,,,groute-top-4.rst
 place-top-11,728b5a8,placement,,,,-13.5,-13.9,,0,,,1516,3.7,place-top-11.rst
+cts-top-5,728b5a8,clock tree and repair,,,,-191.9,-27282,-96.6,,,,4462,4.2,cts-top-5.rst
+groute-top-5,728b5a8,global route (first pass),,,,,,,13255,,,,,groute-top-5.rst
