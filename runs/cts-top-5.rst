@@ -36,6 +36,15 @@ pass-through stage (-97 ps), which counts only with the enable free, and
 then ``rst_n`` into ``u_csr.core_ok`` (-74 ps).
 
 Both causes are in the flow: the clock cells must be held during repair,
-and a clock gate must not move up where its enable cannot follow. Those
-changes, with a longer reach for the far end of the south edge, are the
-next clock run.
+and a clock gate must not move up where its enable cannot follow. We ran
+the balancing step alone on the same ``tree.odb`` (four threads, one
+corner, no repair) with clock gates kept in place and a reach of 100 um::
+
+    clock tree: 58 cells moved up a buffer, 0 delay buffers taken out, 167 delay buffers added
+    clock clk at default: mean arrival 901.7 ps over 14417 registers (-62.7 to +70.3),
+      1111 port registers -15.4 to +32.7 ps, worst at u_csr.pairs_high[18]$_SDFF_PP0_/CLK
+    u_pass_west  n=288  min 2.2  max 12.2  mean 7.8
+
+The west stage comes to within 12 ps of the mean and the port registers to
+-15 to +33 ps. ``flow/msm_top/cts.tcl`` now has both changes and holds the
+clock cells before repair. The full stage has not been run with them.

@@ -27,7 +27,9 @@ trim_clock_padding clk
 # the mean. A subtree whose registers all arrive late moves up past its parent buffer, or loses
 # a delay buffer of an earlier round; one whose registers all arrive early gets delay buffers in
 # front of it. Cells above a tile's clock pin keep their place, since the tiles are balanced
-# against the registers already.
+# against the registers already. A clock gate never moves up, since its enable would then have
+# to arrive earlier. The new feed may lie up to 100 um away, two steps of the wire buffers
+# that reach the west end of the pass channel.
 set clock_balance_count 0
 proc clock_input_pin {inst} {
   set pin [$inst findITerm A]
@@ -141,6 +143,7 @@ proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay h
         incr changes
         continue
       }
+      if {![plain_clock_buffer $inst]} continue
       set up $parent($key)
       if {$up eq "NULL" || ![plain_clock_buffer $up]} continue
       set up_input [clock_input_pin $up]
@@ -241,7 +244,7 @@ proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay h
   }
   puts "clock tree: $hoisted cells moved up a buffer, $removed delay buffers taken out, $added delay buffers added"
 }
-balance_clock_tree clk 15 20 BUFx4_ASAP7_75t_L 35 60 6
+balance_clock_tree clk 15 20 BUFx4_ASAP7_75t_L 35 100 6
 
 # Early port registers
 proc delay_early_port_registers {clock limit buffer_cell} {
@@ -360,6 +363,7 @@ report_tns
 
 # Setup repair with the scan enable held, hold repair at both corners with it free
 # The hold margin covers flat timing, which reads hold inside a block a few ps worse than its view.
+hold_clock_tree
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 read_functional_constraints constraints/$level.func.sdc 1
 repair_timing -hold -hold_margin 10 -repair_tns 100
