@@ -67,7 +67,9 @@ the previous database) differs from the stamp stored beside its output.
      - ``flow/msm_tile/eco.tcl``
      - ``route.odb``
      - ``eco.odb``: cells on paths within 2 ps of failing at SS moved one Vt
-       faster, with the routes kept
+       faster, with the routes kept; the clock network stays, except a clock
+       gate whose enable is the failing endpoint, which moves one Vt faster
+       for its lower gating setup
    * - ``final-tile``, ``final-top``
      - ``flow/<level>/final.tcl``, ``scripts/stream_gds.py``
      - ``eco.odb`` (tile), ``route.odb`` (top)

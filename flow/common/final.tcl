@@ -77,3 +77,11 @@ proc report_register_clock_slew {limit} {
     puts [format "register clock slew: worst %.1f ps at %s, %d of %d register clock pins over %.0f ps" \
         $worst $worst_pin $over [llength $pins] $limit]
 }
+
+# A cell to its twin of another Vt. A dont_touch cell (a clock gate) keeps its mark.
+proc swap_vt {inst master} {
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $keep
+}

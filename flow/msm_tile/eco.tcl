@@ -20,8 +20,11 @@ sta::set_gated_clk_checks_enabled 1
 
 # Faster Vt on the failing setup paths
 # A cell on a path with less than 2 ps of setup slack at SS moves one Vt faster (RVT to LVT, LVT
-# to SLVT). The twins have the same footprint and pins, so the routes stay as they are. Clock
-# gates and the clock network are left alone.
+# to SLVT). The twins have the same footprint and pins, so the routes stay as they are. The clock
+# network is left alone (dont_touch), and so is a clock gate met on the way. A clock gate whose
+# enable is the failing endpoint moves one Vt faster itself, dont_touch or not, since that lowers
+# its gating setup (ICGx1 at SS: 57 ps RVT, 41 ps LVT). Its gated clock then comes a few ps
+# earlier, and the next round sees any path that this makes fail.
 set eco_margin 2.0
 set swapped 0
 set swaps {}
@@ -33,6 +36,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set cells {}
   foreach path $paths {
+    set end_pin [get_property $path endpoint]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
@@ -40,7 +44,10 @@ for {set round 0} {$round < 4} {incr round} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {[string match ICG* $master] || [$inst isDoNotTouch]} {
+      set gate_at_end [expr {[string match ICG* $master]
+                             && [get_full_name $pin] eq [get_full_name $end_pin]
+                             && [get_property $pin lib_pin_name] eq "ENA"}]
+      if {!$gate_at_end && ([string match ICG* $master] || [$inst isDoNotTouch])} {
         continue
       }
       if {[string match *_ASAP7_75t_R $master]} {
@@ -54,7 +61,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   dict for {inst master} $cells {
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    swap_vt $inst $master
     lappend swaps [$inst getName] $master
     incr swapped
   }

@@ -3,9 +3,10 @@
 set level msm_tile
 set out build/$level
 read_db $out/route.odb
+source flow/common/final.tcl
 source $out/eco_swaps.tcl
 foreach {name master} $swaps {
-  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  swap_vt [[ord::get_db_block] findInst $name] $master
 }
 puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
 write_db $out/eco.odb
