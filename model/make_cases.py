@@ -25,6 +25,7 @@ BARRIER = (0x03, 0)
 END = (0xFF, 0)
 UNLISTED_ADDRESS = 0x030
 QUARTER_CUTOFF = 0x0B5AC3E7
+COMPLEMENT_CUTOFF = ~QUARTER_CUTOFF & 0x3FFFFFFF
 WATER_CHARGES = (round(-0.834 * CHARGE_ONE), round(0.417 * CHARGE_ONE), round(0.417 * CHARGE_ONE))
 STANDARD_TABLE, TABLE_SCALE = make_table()
 
@@ -355,6 +356,16 @@ def case_quarter():
     third.write(TILE_EN_ADDRESS, ALL_TILES)
     third.cell_passes(box, (1, 1, 1), 12, limit=6, extra=extra)
     third.read(TILE_EN_ADDRESS, PAIRS_LO_ADDRESS)
+
+    # The same homes at a cutoff that sets every bit below bit 30 that QUARTER_CUTOFF clears, so that with
+    # the phase before, each of these bits of a tile's cutoff register is seen at both values. A segment
+    # shift of 16 keeps pairs of 1.8 cell edges inside the table.
+    fourth = case.phase()
+    far = boundary_atoms(random.Random(406), box.cells[(1, 1, 1)][:12], COMPLEMENT_CUTOFF, STANDARD_TABLE, 16)
+    fourth.write(CUTOFF_ADDRESS, COMPLEMENT_CUTOFF)
+    fourth.write(SEG_SHIFT_ADDRESS, 16)
+    fourth.cell_passes(box, (1, 1, 1), 12, limit=2, extra=far)
+    fourth.read(CUTOFF_ADDRESS, PAIRS_LO_ADDRESS)
     return case
 
 
@@ -522,6 +533,14 @@ def case_grid():
     fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Z, 0, 1536, 4, 24, 8))
     fourth.descriptor(readout_descriptor(1152, 192))
     fourth.descriptor(readout_descriptor(1536, 192))
+
+    # One line a tile along x, then along y and along z, so that each tile starts a line of the next pass
+    # with the last line of the pass before still in its window under the same line number. Restriction
+    # along y or z reaches six words back, past the finishing steps.
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_X, 0, 1920, 8, 12, 1))
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Y, 48, 1944, 2, 8, 12))
+    fourth.descriptor(grid_descriptor(OP_RESTRICT, AXIS_Z, 144, 1992, 2, 12, 8))
+    fourth.descriptor(readout_descriptor(1920, 120))
     fourth.read(STATUS_ADDRESS)
     return case
 
