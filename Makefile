@@ -336,6 +336,7 @@ ci:
 cases-check:
 	mkdir -p build
 	python3 model/make_cases.py > build/make_cases.log
+	python3 tb/tile/make_vectors.py tests/cases/tile
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 

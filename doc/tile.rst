@@ -181,8 +181,8 @@ cycles. A pair of the buffer's last NEIGHBOR leaves the issue in the cycle
 after the PASS_END at the latest and reaches its accumulator 13 cycles later.
 The later slots of that NEIGHBOR leave the issue one cycle apart while the
 drain reads the slots two cycles apart, so the drain never reads an
-accumulator that is still changing. The unit test sends a PASS_END in the cycle
-after a NEIGHBOR at ``p = 4`` and fails with a wait of 12. The drain then sends
+accumulator that is still changing. The tile testbench sends a PASS_END in the
+cycle after a NEIGHBOR at ``p = 4`` and fails with a wait of 12. The drain then sends
 two FORCE words for each loaded slot in slot order, with ``rs_last`` on the
 last. A PASS_END of a buffer with no loaded slot, and a GRID_SETUP with no
 lines, answer with one EMPTY word with ``rs_last``.
@@ -339,18 +339,22 @@ the tile does not check them.
   port register takes, and work already inside the tile completes whatever it
   becomes.
 
-Unit test
----------
+Tile testbench
+--------------
 
-``tb/tile/run.sh`` builds ``tb/tile/tile_tb.sv`` with Verilator and runs it
-three times, with no stall, with 30% and with 60% random stall (the last with
-slower credits). ``tb/tile/make_vectors.py`` writes the commands and the
-expected result words from the reference model. The bench acts as the column
-stage: it presents each command in one cycle with ``st`` low, drives random
-commands and crossbar words into frozen cycles (which the tile must ignore),
-returns credits after a random delay, and checks that no word is sent without
-a credit, that ``rs_valid`` stays low while frozen and that the tile holds 8
-credits at the end.
+``tb/tile/tile_tb.sv`` drives the tile at its own ports, and the tile's
+sign-off runs it beside the block testbench (``[[extra_bench]]`` in
+``signoff/msm_tile.toml``). ``tb/tile/run.sh`` builds and runs it alone.
+``tb/tile/make_vectors.py`` writes the commands and the expected result words
+from the reference model into ``tests/cases/tile/``. The bench acts as the
+column stage: it presents each command in one cycle with ``st`` low, drives
+random commands and crossbar words into frozen cycles (which the tile must
+ignore) and returns credits after a random delay. One run plays the vectors
+three times, each after a reset: with no stall, with 30% and with 60% of the
+cycles frozen (the last with slower credits). It checks that no word is sent
+without a credit and that ``rs_valid`` stays low while frozen. Every word must
+equal the next expected word of its kind, ``rs_last`` included, since the
+drain, the grid FIFO and an EMPTY answer may take turns at the output.
 
 The vectors cover passes of four, two and one slots at ``p`` of 4, 2 and 1 with
 the next pass's home atoms loaded in the free slots, a pass of close pairs that
@@ -358,8 +362,21 @@ uses 14 of the 16 segments, back-to-back pairs on one accumulator, positive and
 negative saturation, a pass end with no loaded slot, grid lines of every kind
 (restriction and prolongation along x and along y or z, lines of one and two
 words, back-to-back lines and ``sat32``), a GRID_SETUP with no lines, and a
-return to short range after grid mode.
+return to short range after grid mode. Table and CONFIG commands come in
+consecutive cycles and are followed at once by HOME commands.
 
-The unit test does not cover reset in mid-traffic, ``tile_en`` low, the scan
-enable, a CONFIG write with a register number of 2 or 3, or command 7. Those are
-left to the block testbench.
+Some sequences are legal at the tile's ports but never come from the top's
+sequencer, which raises the stall only in grid passes and changes mode only
+after ``rs_last``. The random stalls freeze the tile during short-range passes,
+with a NEIGHBOR waiting in the port register or pairs in adjacent stages. A
+GRID_SETUP follows a PASS_END within a few cycles, so that grid words wait in
+the FIFO while the drain holds the output, and a GRID_SETUP with no lines waits
+behind a drain. Jobs of one line each put a tile's first line under the same
+line number as the last line before it, which must not reach the new stencil.
+Last, with no credit returned, a drain of four slots must send exactly its
+eight words and hold the EMPTY answer behind them until a credit comes back,
+which shows the 8 credits at the ports after the whole run.
+
+The tile testbench does not cover reset in mid-traffic, ``tile_en`` low, the
+scan enable, a CONFIG write with a register number of 2 or 3, or command 7.
+Those are left to the block testbench.

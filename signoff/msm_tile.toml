@@ -46,6 +46,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[macro]]
 name = "fakeram_256x64"
 
+# The tile at its own ports, in ways that the top's sequencer never drives it: stalls during short-range
+# passes, commands in consecutive cycles, a GRID_SETUP behind an open drain and the credit count
+[[extra_bench]]
+top = "tile_tb"
+files = ["tb/tile/tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+vectors=tests/cases/tile"]
+
 # Power runs
 # make power-runs checks power again with power_run set to idle and quarterload, each over the
 # window that the bench prints for its run.
