@@ -5,9 +5,11 @@ The block is verified at its ports by one self-checking testbench,
 ``tb/msm_tb.sv``, written from *Fussen-MSM interface* and independent of the
 RTL. It drives ``msm_top`` with the stimulus that the reference model writes
 into ``tests/cases/`` and compares every result beat and every register read
-with the model's. The pair tile has no bench of its own at sign-off: it is
-tested where it stands, as ``dut.g_tile[0].u_tile`` and its eleven copies,
-by the same runs.
+with the model's. The pair tile is tested where it stands, as
+``dut.g_tile[0].u_tile`` and its eleven copies, by the same runs. The tile's
+sign-off also runs the tile testbench (*Fussen-MSM pair tile*, section "Tile
+testbench"), which drives one tile at its own ports in ways that the top's
+sequencer never does.
 
 Case files
 ----------
@@ -165,7 +167,9 @@ beat taken to the last result beat, summed over its phases.
      - R1
    * - ``test=grid``
      - ``grid``
-     - restriction and prolongation along each axis with readouts; then ten
+     - restriction and prolongation along each axis with readouts, and
+       passes along x, y and z of one line a tile, so that each tile starts
+       a line under the line number of the last line in its window; then ten
        passes of the bench's own on random points (many near full scale, so
        that sums saturate), random region sizes down to two-point lines,
        half of them chained on the last result, over a random set of enabled
@@ -193,12 +197,15 @@ beat taken to the last result beat, summed over its phases.
      - a readout under ``TILE_EN`` at tiles 0, 1 and 6, so that the tiles
        take that mask, then table and cutoff loaded and passes on those
        three tiles, then passes on all twelve, in which every tile meets
-       neighbors exactly at ``CUTOFF`` and one unit inside it; then the last
-       phase again twice on the bench's own configuration: a table of zeros
-       loaded at tiles 0, 1 and 6, in which every force must be 0, and a
-       random table with a random ``SEG_SHIFT`` of 11 to 13 and a ``CUTOFF``
-       placed on one pair of the first pass, loaded while tiles 0, 1 and 6
-       are the only ones disabled
+       neighbors exactly at ``CUTOFF`` and one unit inside it, and the same
+       at a second ``CUTOFF`` that sets every bit below bit 30 that the first
+       clears (``SEG_SHIFT`` 16), so each of these bits of every tile's cutoff
+       register is seen at both values; then the last phase again twice on
+       the bench's own configuration: a table of zeros loaded at tiles 0, 1
+       and 6, in which every force must be 0, and a random table with a
+       random ``SEG_SHIFT`` of 11 to 13 and a ``CUTOFF`` placed on one pair of
+       the first pass, loaded while tiles 0, 1 and 6 are the only ones
+       disabled
      - R7, S4
    * - ``test=axi``
      - ``axi``
@@ -300,12 +307,14 @@ as cleared.
 Results
 -------
 
-All eleven runs pass on both configurations on the RTL of ``728b5a8``, Verilator 5.046 with one thread a run. The tile configuration
-runs the same eleven runs with ``dut.g_tile[0].u_tile`` as the design, and
-sign-off then follows every tile copy. Before the ``cells`` case was cut to
-5,957 neighbor slots the runs took 38.3 s on the top and 36.7 to 45 s on the
-tile configuration, against the 40 s that the bench should keep to. The
-times depend on the load of the shared machine by about a fifth.
+All eleven runs pass on both configurations, in the runs ``top-bench-1``
+(``signoff run signoff/msm_top.toml --only bench``) and ``bench-1``
+(``signoff run signoff/msm_tile.toml --only bench,coverage``), Verilator 5.046
+with one thread a run. The tile configuration runs the same eleven runs with
+``dut.g_tile[0].u_tile`` as the design, and sign-off then follows every tile
+copy. The times below are wall times of single runs on the shared machine.
+They move with its load by about a fifth, so the 31 s in all leave little
+room under the 40 s that the bench should keep to.
 
 .. list-table::
    :header-rows: 1
@@ -316,52 +325,52 @@ times depend on the load of the shared machine by about a fifth.
      - Tile configuration
    * - ``test=workload``
      - 10.96 pairs a cycle over 29,276 cycles, mean home group 44.2
-     - 8.1 s
-     - 8.9 s
+     - 10.0 s
+     - 9.5 s
    * - ``test=cells``
      - bit-exact, 253 force records
      - 2.4 s
-     - 2.4 s
+     - 2.3 s
    * - ``test=grid``
-     - bit-exact, 2,152 result beats
-     - 3.4 s
-     - 3.8 s
+     - bit-exact, 2,212 result beats of the case and 410 of the bench's own passes
+     - 2.6 s
+     - 2.9 s
    * - ``test=mode``
      - bit-exact
      - 0.2 s
      - 0.2 s
    * - ``test=backpressure +seed=1``
      - bit-exact
-     - 1.2 s
+     - 1.1 s
      - 1.0 s
    * - ``test=quarter``
-     - bit-exact, also on the zero and the random configuration
-     - 2.4 s
-     - 2.7 s
+     - bit-exact at both cutoffs, also on the zero and the random configuration
+     - 2.1 s
+     - 2.2 s
    * - ``test=axi``
      - bit-exact, every directed check passes
-     - 3.3 s
-     - 3.1 s
+     - 2.8 s
+     - 2.4 s
    * - ``test=resets +seed=2``
      - bit-exact after every reset
-     - 4.2 s
-     - 4.1 s
+     - 3.5 s
+     - 3.4 s
    * - ``test=empty``
      - bit-exact
-     - 0.7 s
+     - 0.6 s
      - 0.6 s
    * - ``test=idle``
      - nothing started
+     - 1.9 s
      - 1.5 s
-     - 2.0 s
    * - ``test=quarterload``
      - bit-exact
-     - 4.5 s
-     - 4.3 s
+     - 3.9 s
+     - 5.0 s
    * - All runs
      -
-     - 31.9 s
-     - 33.1 s
+     - 31.0 s
+     - 31.2 s
 
 The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over whole passes
@@ -373,8 +382,10 @@ Coverage
 
 ``signoff run signoff/msm_top.toml --only coverage`` reaches 99.75% of lines
 and 98.8% of branches over all runs on the RTL of ``728b5a8``, with no
-exclusion. The tile configuration was not measured there. The
-points that no run reaches are these.
+exclusion. The top's coverage was not run again after the cases changed. In
+the tile configuration (``bench-1``) the runs reach 100% of the tile's 584
+lines and 161 branches, by the block testbench alone as well. The points of
+the top that no run reached are these.
 
 .. list-table::
    :header-rows: 1
@@ -402,28 +413,99 @@ points that no run reaches are these.
 Mutation
 ~~~~~~~~
 
-``signoff run signoff/msm_top.toml --only mutants`` on the RTL of ``728b5a8``
-kills 28 of 30 mutants over all modules (93.3%, bar 85%) and 17 of 20 in
-control logic (85%, bar 70%). Five survive, all in tile logic, and each still
-wants a better test.
+The tile's run ``signoff run signoff/msm_tile.toml --only mutants`` draws its
+mutants over the tile's modules, each one in all twelve copies, and runs the
+block testbench and the tile testbench on them. In ``mutants-1`` it catches 28
+of 30 mutants over all tile logic (93.3%, bar 85%) and 19 of 20 in control
+logic (95%, bar 70%). The block testbench alone catches 26 of 30 and 19 of 20,
+which is what binds at a release. Before the changes below the same draw gave
+25 of 30 (``signoff-tile-2``).
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run sees it
+     - Why no run saw it
+     - Now
+   * - ``tile_pair``, ``cutoff[3]`` stuck at 0
+     - bit 3 of the quarter case's ``CUTOFF`` is 0, so the pairs at and
+       just inside it see no change
+     - caught by ``test=quarter``, whose second ``CUTOFF`` sets every bit
+       below bit 30 that the first clears
+   * - ``tile_ctrl``, the stall term of ``take`` stuck at 1
+     - it takes a command again in frozen cycles, which matters only when a
+       NEIGHBOR waits in the port register while the pairs of the last one
+       are still issuing; the top raises the stall only in grid passes
+     - caught by the tile testbench's stall rounds
+   * - ``tile_force``, the gate of stage 9 stuck open
+     - it overwrites stage 9 with stage 8 in a frozen cycle, so it needs a
+       stall with pairs in both stages, which again only a short-range
+       pass under stall gives
+     - caught by the tile testbench's stall rounds
+   * - ``tile_grid``, ``grid_setup`` stuck at 0 in the shift of
+       ``win_valid[1]``
+     - in a cycle that takes a GRID_SETUP, it shifts ``win_valid[1]``
+       instead of clearing it, which differs only when a crossbar word of a
+       job with lines still open is taken in that cycle. The tile then
+       abandons that job as it is written too, so no input that the tile
+       serves can tell them apart.
+     - equivalent under the tile's protocol, a survivor
+   * - ``tile_port``, the reset term of the broadcast port gate's enable
+       stuck off
+     - the broadcast port register has no reset, and every unit reads it
+       only in a cycle in which the reset valid bit says that a command was
+       taken, which also loads it. What changes is only what the home slots,
+       the neighbor register and the coefficient table load while the reset
+       holds their gates open. The first two are read only after a command
+       loads them, and the table is undefined after ``rst_n`` until the host
+       loads it.
+     - equivalent up to the table's undefined contents, a survivor
+   * - ``tile_grid``, ``v1`` stuck at 1 in the enable of the stage 2 gate
+     - it loads stage 2 in every unfrozen cycle. In any unfrozen cycle
+       ``v2`` takes ``v1``, so after an extra load ``v2`` is low, and stage
+       2 is read only while ``v2`` is high (the FIFO write count and the
+       hold gate), after a load that both versions make from the same stage
+       1. Only clock power changes, and no port shows it.
+     - equivalent in function, a survivor
+
+The top's run (``top-mutants-1``, ``signoff run signoff/msm_top.toml --only
+mutants``) draws over every module, one tile copy at a time, and runs the
+block testbench alone. It catches 28 of 30 (93.3%, bar 85%) and 17 of 20 in
+control logic (85%, bar 70%), as before the changes. All five survivors are in
+one tile copy, and the tile testbench catches each of them at the tile's ports
+(it runs in the tile's sign-off only). Through the top they need sequences
+that its sequencer does not send.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the block testbench does not see it
    * - ``tile_ctrl``, ``drain_ready`` stuck at 0 in the grid pop condition
        (tile 4)
-     - not analysed yet
-   * - ``tile_grid``, ``g_fifo[1].last`` stuck at 1 (tile 1)
-     - not analysed yet
-   * - ``tile_ctrl``, ``take`` inverted in the shift and table write enables
-       (tiles 2 and 8)
-     - the enable rewrites the same value in the next idle cycle, so the
-       register ends up the same
+     - a grid word is lost only while a drain holds the output, and the
+       sequencer waits for every ``rs_last`` before it changes mode
    * - ``tile_ctrl``, ``!drain_ready`` stuck at 0 in ``empty_pending``
        (tile 3)
-     - not analysed yet
+     - the EMPTY answer is never cleared, so the tile sends EMPTY words
+       again and again, but the collector only ends the tile's answer with
+       them and drops them, and no port of these runs shows the repeats
+   * - ``tile_ctrl``, ``take`` inverted in the shift write enable (tile 2)
+     - the write moves to the next cycle without a command, and the top
+       always sends a cycle without one after a SEG_SHIFT command
+   * - ``tile_ctrl``, ``take`` inverted in the table write enable (tile 8)
+     - an entry is lost only when another command follows it in the next
+       cycle, which the quarter run's own configurations try to arrange.
+       Why tile 8 shows no lost entry there is not traced yet.
+   * - ``tile_grid``, ``g_fifo[1].last`` stuck at 1 (tile 1)
+     - an early ``rs_last`` closes the tile's answer at the sequencer a few
+       words too soon, which shows only if a readout of those words starts
+       before their write-back. No run of tile 1 reached that, and a run
+       that does is not written yet.
+
+The interface gives no rule for clock-gate activity, and the benches see only
+ports, so no run checks a gate enable. A gate mutant is caught only where it
+changes what a port shows, as the stage 9 gate does under a stall.
 
 Own checks
 ----------
