@@ -37,6 +37,11 @@ set cell_power 0.45e-6
 # placement
 set place_density 0.62
 set pass_window 21.6
+# Every east_in bit needs about 100 ps of hold delay at FF in front of the west
+# stage, since its budget counts from the mean arrival with 5% derates on the
+# whole clock path. Its hold buffers, about seven BUFx2 a bit, get this much
+# open channel between the west pins and the west array.
+set pass_hold_zone 21.6
 set pass_flop_pitch 2.0
 set mouth_depth 4.32
 set scan_chains 16

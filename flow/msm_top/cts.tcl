@@ -361,11 +361,34 @@ report_clock_slew axi_clk 60
 report_worst_slack -max
 report_tns
 
-# Setup repair with the scan enable held, hold repair at both corners with it free
-# The hold margin covers flat timing, which reads hold inside a block a few ps worse than its view.
+# SRAM clock pins against the mean of the registers
+proc report_sram_clock_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set all [::clock_arrival::latencies msm_tile]
+  foreach corner [dict keys $means] {
+    set offsets {}
+    dict for {pin corners} [dict get $all $name] {
+      if {[[[$pin instance] cell] name] ne "fakeram_256x64"} continue
+      lappend offsets [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "SRAM clock pins at %s: %d pins %+.1f to %+.1f ps around the registers' mean" \
+      $corner [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+  }
+}
+report_sram_clock_offsets clk
+write_db $out/cts_balanced.odb
+
+# Setup and hold repair with the scan enable held, hold at both corners
+# Held low, the scan enable still leaves every SI pin's hold check in place, so the shift paths
+# are repaired too. Only the scan enable's own paths to the SE pins drop out: neither sign-off
+# mode times them, since each holds scan_en constant. With them in, the repair of cts-top-6 ended
+# at -58 ps with 8.5 ns of hold TNS left. The hold margin covers flat timing, which reads hold inside
+# a block a few ps worse than its view. The clock cells are connected to the supplies before
+# they are held, since global_connect skips a dont_touch cell.
+global_connect
 hold_clock_tree
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-read_functional_constraints constraints/$level.func.sdc 1
 repair_timing -hold -hold_margin 10 -repair_tns 100
 global_connect
 detailed_placement -max_displacement {1000 400}

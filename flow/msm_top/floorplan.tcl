@@ -142,12 +142,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pass channel: windows for the three stages at the west end, under the hub
-# and at the east end
+# and at the east end; the west window stands pass_hold_zone from the west
+# pins, where the hold buffers of east_in go
 # The channel has no blockage: a soft one kept the hub's southern logic from
 # spreading, and global placement diverged at 20% overflow.
 set channel_top [expr {$south_y - $macro_halo}]
 set hub_mid [expr {$hub_x + $hub_w / 2}]
-set window_left(u_pass_west) [expr {$x0 + $macro_halo}]
+set window_left(u_pass_west) [expr {$x0 + $macro_halo + $pass_hold_zone}]
 set window_left(u_pass_hub) [expr {$hub_mid - $pass_window / 2}]
 set window_left(u_pass_east) [expr {$die_w - $core_margin - $macro_halo - $pass_window}]
 

@@ -71,15 +71,14 @@ estimate_parasitics -global_routing
 report_stage_timing constraints/$level.func.sdc $out groute_before_repair
 
 # Repair on the routes
-# Setup with the scan enable held and hold with it free, as after the tree. Legalization searches
-# further than its default, since cells beside the macros can lie far from a free site.
+# Setup and hold with the scan enable held, as after the tree. Legalization searches further than
+# its default, since cells beside the macros can lie far from a free site.
 set route_setup_margin 5
 set hold_margin 10
 read_functional_constraints constraints/$level.func.sdc 0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-read_functional_constraints constraints/$level.func.sdc 1
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_connect
 detailed_placement -max_displacement {1000 400}

@@ -40,8 +40,11 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
 
 # SRAM clock pins on the register tree
-# Each pin gets a buffer of its own on the leaf net of the nearest ungated clk flop, since the
-# SRAM's clock pin alone loads a leaf more than its flops do.
+# Each pin gets a buffer of its own, since the SRAM's clock pin alone loads a leaf more than its
+# flops do. The buffer hangs on the net that feeds the leaf buffer of the nearest ungated clk flop,
+# and is a BUFx12f, so that the pin arrives with the leaf's flops: a BUFx4 on the leaf net itself
+# put the pins 50 to 140 ps after the registers that feed them at FF, and the SRAM's 50 ps hold
+# then took up to ten hold buffers on every input pin (cts-top-5).
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -79,8 +82,12 @@ foreach {pin net_name} $sram_clock_pins {
   if {$best eq "NULL"} {
     error "no leaf net found for [[$pin getInst] getName]/clk"
   }
+  set leaf [$best getFirstOutput]
+  if {$leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    set best [[[$leaf getInst] findITerm A] getNet]
+  }
   set driver_name sram_clock_[llength [$block getInsts]]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $driver_name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $driver_name]
   set net [odb::dbNet_create $block ${driver_name}_net]
   $net setSigType CLOCK
   [$driver findITerm A] connect $best
