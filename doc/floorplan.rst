@@ -38,7 +38,7 @@ the channels. The plan's spine with the pass-through bus in it needs 36.6 um
 of height (see below), 17,200 um2 across the die, and the hub column needs
 13,800 um2, so the estimated outline could not hold the floorplan.
 
-Following the plan, we first moved the pass-through bus into a channel of its
+Following the plan, the pass-through bus moved first into a channel of its
 own along the south edge. This saves no area, because the bus needs the same
 tracks wherever it runs, but it takes the bus out of the hub, where the spine
 meets the bank traffic, and it keeps the crossbar and the bus out of the same
@@ -312,7 +312,7 @@ where the rules want 45, and the M8 to M9 vias use 0.114 um. The platform gives
 M8 and M9 no resistance, so the IR run sets them to 8.4 and 8.9 mohm/um.
 
 The plan asked for denser M7 to M9 straps over the hub, where the SRAMs draw
-about 5 W/mm2. Since M8 and M9 carry no signals, we give them that density
+about 5 W/mm2. Since M8 and M9 carry no signals, they get that density
 over the whole die (40% cover for the two rails together), and the hub gets
 its M5 and M6 straps over the SRAMs. M7 keeps one pitch everywhere, because the
 IR run shows the SRAMs well below the tiles and the vertical buses of the hub
@@ -331,7 +331,7 @@ sign-off and the flow feed the grid at the same points.
 Static IR drop
 --------------
 
-The top's share of the 3% drop is 2.5% (17.5 mV at 0.7 V). We run
+The top's share of the 3% drop is 2.5% (17.5 mV at 0.7 V). The check runs
 ``analyze_power_grid`` at the typical corner with an estimated load: 20 mW for
 each tile, 3.5 mW for each SRAM and 0.45 uW for each of the top's own cells.
 The tile figure comes from the first synthesis of the tile (45,700 cells,

@@ -1,8 +1,8 @@
 checks-own-1: own checks before layout
 ======================================
 
-We ran the four own checks on what exists before routing, to see that each
-reads its inputs and judges them. The tile's RTL is that of ``a96cea1``. The
+The four own checks were run on what exists before routing, to see that
+each reads its inputs and judges them. The tile's RTL is that of ``a96cea1``. The
 tile's netlists are its synthesized ``synth.v`` and its placed and stitched
 ``place.v``. The top's netlist was written by ``write_verilog`` from the placed
 database of ``place-top-4`` (RTL ``838c31e``), and the top's RTL was that of

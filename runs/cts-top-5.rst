@@ -36,9 +36,9 @@ pass-through stage (-97 ps), which counts only with the enable free, and
 then ``rst_n`` into ``u_csr.core_ok`` (-74 ps).
 
 Both causes are in the flow: the clock cells must be held during repair,
-and a clock gate must not move up where its enable cannot follow. We ran
+and a clock gate must not move up where its enable cannot follow. The
 the balancing step alone on the same ``tree.odb`` (four threads, one
-corner, no repair) with clock gates kept in place and a reach of 100 um::
+corner, no repair) was run with clock gates kept in place and a reach of 100 um::
 
     clock tree: 58 cells moved up a buffer, 0 delay buffers taken out, 167 delay buffers added
     clock clk at default: mean arrival 901.7 ps over 14417 registers (-62.7 to +70.3),

@@ -3,8 +3,8 @@ gatesim-tile-1: test=grid at gate level, and grid words that nothing wrote
 
 In ``signoff-tile-2`` the gate-level runs of ``test=grid`` failed on the
 synthesized and the final tile netlist from all three random starts, and
-passed from all ones. We ran the bench that the gatesim check had built on
-``synth.v`` by hand, with the check's own plusargs::
+passed from all ones. The bench that the gatesim check had built on
+``synth.v`` was run by hand, with the check's own plusargs::
 
     bench +verilator+seed+1 +test=grid +period_ns=0.889 +verilator+rand+reset+2
     BENCH FAIL result beat 5d88ac3ed39271800176f3851b890e08 matches nothing in this

@@ -22,7 +22,7 @@ placement to 261 um2 after the tree: hold repair put 1,740 BUFx2 there, on
 the ``east_in`` paths (its log counts 32 insertions, each a chain). Each
 ``east_in`` net in the window now runs over about 40 gcells.
 
-We read the cause from the SDC rather than from a path report, which was
+The cause was read from the SDC rather than from a path report, which was
 not written for these paths. The port budgets count from a reference
 register near the mean (``-reference_pin``), and the 5% derates apply to
 its whole clock path with no common path credited. At about 870 ps of clock

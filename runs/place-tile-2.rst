@@ -85,9 +85,9 @@ The tile's own port paths met, but two of them used nearly all of the tile's
 decode sit in front of that port register) and the last flop of chain 0 to
 ``scan_out[0]`` (+0.8 ps). The scan outputs stood at the east end of the
 edge, so chain 0 ended some 60 um from its pin, and the port buffer drove
-that wire. We moved each chain's scan pins to the ends of its own quarter of
-the edge, where the stitch starts and ends it, and ran the floorplan and
-placement again (588 s, 0.95 GB).
+that wire. Each chain's scan pins moved to the ends of its own quarter of
+the edge, where the stitch starts and ends it, and the floorplan and
+placement ran again (588 s, 0.95 GB).
 
 .. list-table::
    :header-rows: 1

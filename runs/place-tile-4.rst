@@ -21,7 +21,7 @@ placement then cost 8.5 ps::
     worst slack max -8.54
     tns max -244.53
 
-We added a second ``repair_timing`` and detailed placement after the first
+A second ``repair_timing`` and detailed placement now follow the first
 legalization. The second repair found 126 endpoints and fixed them with 35
 buffers and 39 resized cells, and the second legalization kept them (356 s,
 0.90 GB in all)::

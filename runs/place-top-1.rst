@@ -19,7 +19,7 @@ The placer gave every fenced region a negative density and stopped::
     [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
 
 Each region counted 6,127 um2 of fixed instances inside 245 um2, next to the
-row cuts around the tiles. We dropped the fences. The pass-through stages are
+row cuts around the tiles. The fences were dropped. The pass-through stages are
 now flop arrays that the floorplan places in their windows, each bit in the row
 of its pins, traced from ``east_in[i]``, fixed during global placement
 and legalized with the rest. The column stages are left to timing-driven
@@ -38,7 +38,7 @@ Removing all blockages let it converge, and so did removing only the four
 soft blockages of the pass channel, while the blockages at the mouths of the
 SRAM channels stayed. A partial blockage (20% density) in the channel diverged
 as well. The logic south of the hub had nowhere to spread with the channel
-closed. We removed the channel's blockage.
+closed. The channel's blockage was removed.
 
 .. list-table::
    :header-rows: 1
