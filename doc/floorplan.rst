@@ -132,6 +132,12 @@ stages and sits in the row of its pins, so the bus runs straight along the
 channel. Each flop takes twice its width in its row (``pass_flop_pitch``),
 so that the bus's wires can pass between the flops' pins. Packed side by
 side, the west array overflowed at global route (run ``groute-top-4``).
+The west array stands 21.6 um east of the west pins (``pass_hold_zone``).
+Each ``east_in`` bit needs about 100 ps of hold delay at FF in front of it,
+since its budget counts from the mean arrival and the 5% derates apply to
+the whole clock path, and that gap holds the port buffers and about seven
+BUFx2 for each bit. With the array at the pins they filled its gaps, and
+global route overflowed there again (run ``groute-top-5``).
 The arrays are fixed during global placement and legalized with the
 rest. The rest of the pass channel is left open, for the repeaters of the bus
 and for the few cells of the AXI slave that spill south of the hub. A soft
@@ -492,10 +498,14 @@ with the insertion delay that the tile's Liberty view gives, so the tiles'
 registers and the top's own see the clock together. Buffers stand at most
 30 um apart on the long nets and within 15 um of each branch point, and the
 tree's wires are estimated on M5, where they are routed. The SRAM clock pins
-are taken off before the tree is built. Afterwards each gets a buffer of its
-own on the leaf of the nearest ungated register, so the SRAMs are clocked
-with their interface registers rather than on a separate macro tree, which
-the builder would clock well ahead of them.
+are taken off before the tree is built. Afterwards each gets a BUFx12f of
+its own on the net that feeds the leaf buffer of the nearest ungated
+register, so the SRAMs are clocked with their interface registers rather
+than on a separate macro tree, which the builder would clock well ahead of
+them. A BUFx4 on the leaf net itself clocked them 50 to 140 ps after the
+bank registers that feed them at FF, and with the SRAM's 50 ps hold time
+that cost up to ten hold buffers on each of their inputs (run
+``cts-top-6``).
 
 ``axi_clk`` has a tree of its own to the register block in the hub. Its
 flops exchange data with the register block's ``clk`` flops every cycle, and
@@ -513,7 +523,8 @@ early or every register is late. An early one gets delay buffers in front of
 it. A late one is connected to the input of its parent buffer, so that it
 skips a buffer. Cells above a tile's clock pin are left alone. This brings the
 registers to about -60 to +50 ps around the mean at SS (runs ``cts-top-4``
-and ``cts-top-5``). The west pass-through stage still arrives 46 ps late,
-since its branch along the south edge has no parent buffer near enough to
-move up to, and the repair that follows resizes clock gates and widens the
-spread again. Both stay open.
+and ``cts-top-5``). A clock gate never moves up, since its enable would then
+have to arrive earlier, and a subtree may move up to a parent within 100 um,
+which lets the west pass-through stage reach the mean. The clock cells are
+held (``dont_touch``) during the repair that follows, so that it leaves the
+balanced arrivals alone (run ``cts-top-6``).

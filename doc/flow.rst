@@ -157,7 +157,10 @@ path. The limits name the pair as related clocks.
 ``scan_en`` is held at 0 by case analysis in the functional mode and at 1 in
 the shift mode. The flow reads the functional SDC with ``scan_en`` free
 (``flow_scan_free``), so that port buffering, repair and the tile's timing
-views also see the scan enable tree and the shift paths. There the port's input
+views also see the scan enable tree and the shift paths. The top's hold
+repair after the tree and after global route reads it with ``scan_en`` held:
+the SI pins keep their hold checks, and only the enable's own paths to the
+SE pins drop out, which neither sign-off mode times. There the port's input
 delay is 0, so the tree is timed within one ``clk`` cycle from the clock edge
 and no exception is needed (run record ``place-tile-6``).
 
