@@ -38,3 +38,7 @@ groute-top-4,728b5a8,global route (first pass),,,,,,,14844,,,,,groute-top-4.rst
 place-top-11,728b5a8,placement,,,,-13.5,-13.9,,0,,,1516,3.7,place-top-11.rst
 cts-top-5,728b5a8,clock tree and repair,,,,-191.9,-27282,-96.6,,,,4462,4.2,cts-top-5.rst
 groute-top-5,728b5a8,global route (first pass),,,,,,,13255,,,,,groute-top-5.rst
+cts-top-6,728b5a8,clock tree and repair (stopped at its supply check),,,,-80.9,-254,-58.5,,,,,,cts-top-6.rst
+eco-tile-2,a96cea1,ECO (Vt swaps with the gate),41408,,,7.96,0,,,,,90,1.06,eco-tile-2.rst
+signoff-tile-5,a96cea1,sign-off (full recorded),41408,6211,65.6,7.7,0,2.7,,0,,4860,,signoff-tile-5.rst
+place-top-12,728b5a8,placement,,,,-13.5,-19.1,,,,,2024,3.7,place-top-12.rst

@@ -15,8 +15,8 @@ msm_tile,excepted_endpoints,0
 msm_tile,exceptions,2
 msm_tile,hold_slack_ns,0.002692
 msm_tile,period_ns,0.889
-msm_tile,power_mw,9.14154
-msm_tile,setup_slack_ns,-0.000832
+msm_tile,power_mw,9.14172
+msm_tile,setup_slack_ns,0.007732
 msm_tile,synth_cells,35677
 msm_tile,timed_endpoints,26192
 msm_tile,wire_length_um,165915
