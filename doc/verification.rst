@@ -425,7 +425,8 @@ block testbench and the tile testbench on them. In ``mutants-1`` it catches 28
 of 30 mutants over all tile logic (93.3%, bar 85%) and 19 of 20 in control
 logic (95%, bar 70%). The block testbench alone catches 26 of 30 and 19 of 20,
 which is what binds at a release. Before the changes below the same draw gave
-25 of 30 (``signoff-tile-2``).
+25 of 30 (``signoff-tile-2``). The recorded sign-off run of the final tile
+(``signoff-tile-5``) draws the same mutants and gives the same figures.
 
 .. list-table::
    :header-rows: 1

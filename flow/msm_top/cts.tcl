@@ -51,6 +51,13 @@ proc plain_clock_buffer {inst} {
   expr {[string match BUF* [[$inst getMaster] getName]]}
 }
 
+# A clock gate (ICGx1) drives only its own root buffer: a cell moved up onto its output made it
+# drive buffers 30 um apart, at up to 250 ps of slew (cts-top-7).
+proc gate_driven {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
 proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay hoist_distance rounds} {
   set block [ord::get_db_block]
   set hoisted 0
@@ -61,6 +68,10 @@ proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay h
     lassign [::clock_arrival::measure $clock] name latencies means
     set corner [lindex [dict keys $means] 0]
     set mean [dict get $means $corner]
+    # The SRAM clock pins are balanced with the registers, against the registers' mean.
+    dict for {pin corners} [dict get [::clock_arrival::latencies msm_tile] $name] {
+      if {[[[$pin instance] cell] name] eq "fakeram_256x64"} { dict set latencies $pin $corners }
+    }
 
     # Earliest and latest register below each tree cell
     array unset parent
@@ -150,6 +161,7 @@ proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay h
       set grand_net [$up_input getNet]
       if {$grand_net eq "NULL" || [dict exists $used [$grand_net getName]]} continue
       set grand_driver [$grand_net getFirstOutput]
+      if {[gate_driven $grand_net]} continue
       if {$grand_driver ne "NULL"} {
         lassign [[$grand_driver getInst] getLocation] gx gy
       } else {
@@ -203,7 +215,7 @@ proc balance_clock_tree {clock late_limit early_limit buffer_cell buffer_delay h
       set high_direct [tcl::mathfunc::max {*}$values]
       if {$low_direct > $late_limit && [plain_clock_buffer $inst]} {
         set feed [[clock_input_pin $inst] getNet]
-        if {$feed eq "NULL" || [dict exists $used [$feed getName]]} continue
+        if {$feed eq "NULL" || [dict exists $used [$feed getName]] || [gate_driven $feed]} continue
         dict set used [$feed getName] 1
         foreach pin $pins { $pin disconnect; $pin connect $feed }
         incr hoisted
@@ -385,9 +397,11 @@ write_db $out/cts_balanced.odb
 # mode times them, since each holds scan_en constant. With them in, the repair of cts-top-6 ended
 # at -58 ps with 8.5 ns of hold TNS left. The hold margin covers flat timing, which reads hold inside
 # a block a few ps worse than its view. The clock cells are connected to the supplies before
-# they are held, since global_connect skips a dont_touch cell.
+# they are held, since global_connect skips a dont_touch cell, and the parasitics are estimated
+# again after global_connect (EST-0104 in cts-top-7).
 global_connect
 hold_clock_tree
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -repair_tns 100
 global_connect
