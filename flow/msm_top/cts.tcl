@@ -398,12 +398,15 @@ write_db $out/cts_balanced.odb
 # at -58 ps with 8.5 ns of hold TNS left. The hold margin covers flat timing, which reads hold inside
 # a block a few ps worse than its view. The clock cells are connected to the supplies before
 # they are held, since global_connect skips a dont_touch cell, and the parasitics are estimated
-# again after global_connect (EST-0104 in cts-top-7).
+# again after global_connect (EST-0104 in cts-top-7). Hold repair may add buffers up to 40% of the
+# cells: at FF the balanced tree leaves 2,744 scan paths between registers, 752 functional ones,
+# 361 SRAM inputs and about 650 input ports short of hold, and the default 20% (12,887 buffers)
+# stopped the repair in cts-top-8.
 global_connect
 hold_clock_tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 40
 global_connect
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose

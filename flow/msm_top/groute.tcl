@@ -79,7 +79,7 @@ read_functional_constraints constraints/$level.func.sdc 0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 global_connect
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental
