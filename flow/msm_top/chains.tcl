@@ -178,3 +178,117 @@ proc stitch_top_chains {chains axi_chains {column_width 6.0}} {
     }
   }
 }
+
+# Chains ordered by clock after the tree
+# Stitched by location before the tree, neighbours on a chain often hang on different gated
+# subtrees up to 80 ps apart, and at FF 2,744 scan paths between flops fell short of hold
+# (cts-top-8). After the tree, each clk chain keeps its members and its two ends, and its flops
+# are grouped by the net on their clock pins, the groups in the order in which the chain first
+# reached them, the flops of a group in their order on the chain. Only the first flop of a group
+# then follows a flop on another net. On the balanced tree of cts-top-8 this left 458 such paths
+# short of hold at FF, for 18 mm more scan wire (42 to 60 mm). Buffers that served only the old
+# scan links are removed.
+proc scan_load {net} {
+  global scan_flop_cell
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$master eq $scan_flop_cell && $pin eq "SI"} { return [list flop $iterm] }
+    if {$master eq "msm_tile" && [string match scan_in* $pin]} { return [list tile $iterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength [scan_load [[$inst findITerm Y] getNet]]]} {
+      return [list buffer $iterm]
+    }
+  }
+  return {}
+}
+
+proc scan_output {kind iterm} {
+  set inst [$iterm getInst]
+  switch $kind {
+    flop { return [$inst findITerm QN] }
+    tile {
+      regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> j
+      return [$inst findITerm "scan_out\[$j\]"]
+    }
+    default { return [$inst findITerm Y] }
+  }
+}
+
+proc order_chains_by_clock {chains axi_chains} {
+  set block [ord::get_db_block]
+  set moved 0
+  set buffers {}
+  for {set chain 0} {$chain < $chains - $axi_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    while {1} {
+      set next [scan_load $net]
+      if {![llength $next]} break
+      lassign $next kind iterm
+      if {$kind eq "buffer"} {
+        lappend buffers [$iterm getInst]
+      } else {
+        lappend elements $next
+      }
+      set net [[scan_output $kind $iterm] getNet]
+    }
+    if {[llength $elements] < 3} {
+      error "chain $chain: only [llength $elements] elements found from scan_in\[$chain\]"
+    }
+    set groups {}
+    foreach element [lrange $elements 1 end-1] {
+      lassign $element kind iterm
+      if {$kind eq "flop"} {
+        set key [[[[$iterm getInst] findITerm CLK] getNet] getName]
+      } else {
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      dict lappend groups $key $element
+    }
+    set ordered [list [lindex $elements 0]]
+    dict for {key members} $groups { lappend ordered {*}$members }
+    lappend ordered [lindex $elements end]
+    # The first element keeps its link from scan_in, the last its link to scan_out.
+    lassign [lindex $ordered 0] kind iterm
+    set previous [[scan_output $kind $iterm] getNet]
+    foreach element [lrange $ordered 1 end] {
+      lassign $element kind iterm
+      if {[$iterm getNet] ne $previous} {
+        $iterm disconnect
+        $iterm connect $previous
+        incr moved
+      }
+      set previous [[scan_output $kind $iterm] getNet]
+    }
+    puts "scan chain $chain: [llength $elements] elements in [dict size $groups] clock groups"
+  }
+  # buffers of the old links that now drive nothing, and the nets they leave
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst $buffers {
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+        incr loads [llength [$output getBTerms]]
+      }
+      if {$loads == 0} {
+        set buffers [lsearch -all -inline -not -exact $buffers $inst]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set again 1
+        break
+      }
+    }
+  }
+  puts "scan chains by clock: $moved scan inputs moved, $removed buffers removed"
+}

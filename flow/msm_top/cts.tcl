@@ -363,6 +363,10 @@ if {abs($gap) > 30} {
   error [format "axi_clk is %.1f ps from the register block's clk flops, over 30 ps" $gap]
 }
 
+# Scan chains by clock, now that the tree is built (chains.tcl)
+order_chains_by_clock $scan_chains $axi_scan_chains
+global_connect
+
 # Tree before repair
 estimate_parasitics -placement
 report_clock_skew
