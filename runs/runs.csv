@@ -42,3 +42,4 @@ cts-top-6,728b5a8,clock tree and repair (stopped at its supply check),,,,-80.9,-
 eco-tile-2,a96cea1,ECO (Vt swaps with the gate),41408,,,7.96,0,,,,,90,1.06,eco-tile-2.rst
 signoff-tile-5,a96cea1,sign-off (full recorded),41408,6211,65.6,7.7,0,2.7,,0,,4860,,signoff-tile-5.rst
 place-top-12,728b5a8,placement,,,,-13.5,-19.1,,,,,2024,3.7,place-top-12.rst
+cts-top-10,728b5a8,clock tree and repair (chains by clock),,,,-69.1,-7105,-14.4,,,,2572,4.3,cts-top-10.rst
