@@ -307,6 +307,15 @@ corners, which keeps every scan wire short.
 The RTL ties ``scan_out`` low, and the stitch removes the tie cells. Every
 clock gate's SE pin is driven by ``scan_en`` in the RTL.
 
+At the top the chains are stitched the same way at placement and ordered
+again by clock once the tree is balanced (``order_chains_by_clock``): each
+clk chain keeps its members and both ends, and its flops are grouped by the
+net on their clock pins, in the order in which the chain first reached each
+group. Stitched by location alone, neighbours on a chain hang on different
+gated subtrees, and hold repair after the tree needed 14,900 buffers without
+meeting hold; ordered by clock it needed 8,157 and met it (runs
+``cts-top-9`` and ``cts-top-10``).
+
 The sign-off configuration lists scan under ``[[inserted]]``, holding
 ``scan_en`` at 0 and naming ``scan_in*`` and ``scan_out*`` as rewired ports.
 

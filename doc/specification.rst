@@ -201,7 +201,8 @@ Every flop is a scan flop (``SDFHx1``, which has only QN, so chains invert)
 and every reset is synchronous. Each tile has four chains and the top sixteen,
 which thread the tiles' chains and the top's own flops. The ``axi_clk`` flops
 have chains of their own, so no chain changes clock. Chains are stitched by
-location after placement. Every clock gate's test enable is driven by
+location after placement, and the top's clk chains are ordered by clock
+after the tree. Every clock gate's test enable is driven by
 ``scan_en``. The shift mode runs both clocks at 10 ns.
 
 Power
