@@ -7,7 +7,7 @@ same database in a session of its own, three threads, no extra iterations)
 overflowed 5,813, against 13,255 in ``groute-top-5``; of its congested
 gcells 4,363 have no capacity at all (over the tiles, on scan nets that
 cross them), and the others lie mostly in the hub (x 250 to 350 um), with
-105 in the west channel. The stage's 50 extra iterations took 59 min::
+105 in the west channel. The stage (3,632 s and 3.3 GB) spent 59 min in its 50 extra iterations::
 
     Total          6655413       2063959           31.01%            39 / 14 / 353
     [INFO GRT-0018] Total wirelength: 1367452 um
