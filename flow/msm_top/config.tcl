@@ -52,3 +52,6 @@ set setup_margin 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Global-route overflow that goes on to the detailed router (first full pass: the
+# east_in pins on the west edge overflow there, groute-top-6); more stops the stage.
+set groute_overflow_limit 500

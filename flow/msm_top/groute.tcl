@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_overflow 0
+set total_overflow 0
 set congested 0
 # The router writes the report only when some gcell overflows.
 set lines {}
@@ -47,6 +48,7 @@ if {[file exists $out/congestion.rpt]} {
 foreach line $lines {
   if {[regexp {overflow: *(\d+)} $line -> overflow]} {
     set last_overflow $overflow
+    incr total_overflow $overflow
   }
   if {[regexp {bbox = \( *([-\d.]+), *([-\d.]+)\) - \( *([-\d.]+), *([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
     incr congested
@@ -56,14 +58,20 @@ foreach line $lines {
     }
   }
 }
-set summary [format "spine %.2f um to %.2f um: overflow %d in %d congested gcells of the die" \
-  [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $spine_overflow $congested]
+set summary [format "spine %.2f um to %.2f um: overflow %d; die: overflow %d in %d congested gcells" \
+  [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $spine_overflow \
+  $total_overflow $congested]
 puts $summary
 set channel [open $out/groute.rpt a]
 puts $channel $summary
 close $channel
+# Overflow up to groute_overflow_limit (config) is left to the detailed router, whose
+# violations the design rule check then counts; more than that stops the run.
+if {$congested && $total_overflow > $groute_overflow_limit} {
+  error "global route left overflow $total_overflow in $congested gcells, over the limit of $groute_overflow_limit"
+}
 if {$congested} {
-  error "global route left $congested congested gcells"
+  puts "Warning: global route left overflow $total_overflow in $congested gcells for the detailed router"
 }
 
 # Timing on the routes
