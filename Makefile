@@ -156,13 +156,13 @@ $(TOP)/tree.odb: $(TOP)/place.odb FORCE
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/tree.tcl,$(TOP)/tree.log)
 
 $(TOP)/cts.odb: $(TOP)/tree.odb FORCE
-	$(call stage,cts-top,$< $(common) flow/common/cts.tcl $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl) \
+	$(call stage,cts-top,$< $(common) flow/common/cts.tcl $(addprefix flow/msm_top/,config.tcl chains.tcl cts.tcl pass.tcl) \
 		constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/groute.odb: $(TOP)/cts.odb FORCE
 	$(call stage,groute-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
-		$(addprefix flow/msm_top/,config.tcl groute.tcl) constraints/msm_top.func.sdc,\
+		$(addprefix flow/msm_top/,config.tcl groute.tcl pass.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/groute.tcl,$(TOP)/groute.log)
 
 $(TOP)/droute.odb: $(TOP)/groute.odb FORCE

@@ -48,6 +48,12 @@ set scan_chains 16
 set axi_scan_chains 1
 set setup_margin 0
 
+# hold repair
+# The kit's delay buffers give about 2.5 times the delay of a BUFx2 for 1.4 times its area at
+# FF, so hold repair needs fewer cells. The don't-use list bars them with the other *xp* cells,
+# and the repair stages free them for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # global route
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -8,6 +8,7 @@ source flow/common/setup.tcl
 source flow/$level/config.tcl
 source flow/$level/chains.tcl
 source flow/common/cts.tcl
+source flow/$level/pass.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -410,7 +411,10 @@ global_connect
 hold_clock_tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
+spread_pass_inputs
 global_connect
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose

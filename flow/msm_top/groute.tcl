@@ -9,6 +9,7 @@ source flow/common/setup.tcl
 source flow/common/cts.tcl
 source flow/common/route.tcl
 source flow/$level/config.tcl
+source flow/$level/pass.tcl
 set ::clock_tree_built 1
 read_functional_constraints constraints/$level.func.sdc 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -87,7 +88,10 @@ read_functional_constraints constraints/$level.func.sdc 0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
+spread_pass_inputs
 global_connect
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental
