@@ -135,9 +135,15 @@ side, the west array overflowed at global route (run ``groute-top-4``).
 The west array stands 21.6 um east of the west pins (``pass_hold_zone``).
 Each ``east_in`` bit needs about 100 ps of hold delay at FF in front of it,
 since its budget counts from the mean arrival and the 5% derates apply to
-the whole clock path, and that gap holds the port buffers and about seven
-BUFx2 for each bit. With the array at the pins they filled its gaps, and
-global route overflowed there again (run ``groute-top-5``).
+the whole clock path, and that gap holds the port buffers and the hold
+buffers of each bit. With the array at the pins they filled its gaps, and
+global route overflowed there again (run ``groute-top-5``). Left where
+repair and legalization put them, they piled up against the pins, and the
+bits' wires crossed there (44 of the 46 congested gcells of
+``groute-top-6``). After hold repair, each bit's buffers are now set out
+evenly along its own row between the pins and its flop
+(``spread_pass_inputs``), and the first global-route pass has no congested
+gcell in the west channel (run ``cts-top-11``).
 The arrays are fixed during global placement and legalized with the
 rest. The rest of the pass channel is left open, for the repeaters of the bus
 and for the few cells of the AXI slave that spill south of the hub. A soft

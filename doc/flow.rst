@@ -316,6 +316,14 @@ gated subtrees, and hold repair after the tree needed 14,900 buffers without
 meeting hold; ordered by clock it needed 8,157 and met it (runs
 ``cts-top-9`` and ``cts-top-10``).
 
+The top's hold repair may use the kit's delay buffers HB1xp67 to HB4xp67,
+which the don't-use list bars with the other ``*xp*`` cells. The repair
+stages free them for the hold step alone (``hold_cells``). Repair picks
+HB4xp67, which at FF gives about 2.5 times the delay of a BUFx2 for 1.4
+times its area. On the same balanced tree it placed 3,895 hold cells where
+it had placed 8,157 BUFx2, and hold after legalization went from -14.4 to
++0.2 ps (runs ``cts-top-10`` and ``cts-top-11``).
+
 The sign-off configuration lists scan under ``[[inserted]]``, holding
 ``scan_en`` at 0 and naming ``scan_in*`` and ``scan_out*`` as rewired ports.
 
