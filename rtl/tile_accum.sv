@@ -98,13 +98,17 @@ module tile_accum (
       .gated_clk   (clk_slot[i])
     );
 
-    logic signed [39:0] force_sum [3];
+    logic [0:2][39:0] force_sum;
 
     always_ff @(posedge clk_slot[i]) begin
-      force_sum <= acc_next;
+      for (int k = 0; k < 3; k++) begin
+        force_sum[k] <= acc_next[k];
+      end
     end
 
-    assign acc[i] = force_sum;
+    for (genvar k = 0; k < 3; k++) begin : g_axis
+      assign acc[i][k] = force_sum[k];
+    end
   end
 
   // Fresh bits

@@ -14,8 +14,10 @@ module tile_csa #(
     logic [WIDTH-1:0] next_rows [ROWS];
     int count;
     int next_count;
-    level_rows = rows;
-    next_rows = rows;
+    for (int i = 0; i < ROWS; i++) begin
+      level_rows[i] = rows[i];
+      next_rows[i] = rows[i];
+    end
     count = ROWS;
     for (int level = 0; level < 12; level++) begin
       if (count > 2) begin
@@ -30,7 +32,9 @@ module tile_csa #(
           next_rows[next_count] = level_rows[i];
           next_count += 1;
         end
-        level_rows = next_rows;
+        for (int i = 0; i < ROWS; i++) begin
+          level_rows[i] = next_rows[i];
+        end
         count = next_count;
       end
     end

@@ -41,13 +41,16 @@ module tile_force (
   logic [2:0]         index9;
   logic [2:0]         index10;
   logic [2:0]         index11;
-  logic signed [17:0] dk5 [3];
-  logic signed [17:0] dk6 [3];
-  logic signed [17:0] dk7 [3];
-  logic signed [17:0] dk8 [3];
-  logic signed [17:0] dk9 [3];
-  logic signed [17:0] dk10 [3];
-  logic signed [17:0] dk11 [3];
+
+  // The delta and product arrays are packed so that Icarus can copy them
+  // whole, with element 0 on the left as in the unpacked ports.
+  logic [0:2][17:0]   dk5;
+  logic [0:2][17:0]   dk6;
+  logic [0:2][17:0]   dk7;
+  logic [0:2][17:0]   dk8;
+  logic [0:2][17:0]   dk9;
+  logic [0:2][17:0]   dk10;
+  logic [0:2][17:0]   dk11;
 
   logic [31:0]        qq_sum;
   logic [31:0]        qq_carry;
@@ -68,10 +71,10 @@ module tile_force (
   logic               f_carry;
   logic signed [24:0] f11;
 
-  logic [42:0]        fd_sum [3];
-  logic [42:0]        fd_carry [3];
-  logic [42:0]        fd_sum12 [3];
-  logic [42:0]        fd_carry12 [3];
+  logic [0:2][42:0]   fd_sum;
+  logic [0:2][42:0]   fd_carry;
+  logic [0:2][42:0]   fd_sum12;
+  logic [0:2][42:0]   fd_carry12;
   logic [8:0]         p_low [3];
   logic               p_bit8 [3];
   logic               round_up [3];
@@ -125,7 +128,9 @@ module tile_force (
   always_ff @(posedge clk_stage[5]) begin
     qq_sum5 <= qq_sum;
     qq_carry5 <= qq_carry;
-    dk5 <= dk4;
+    for (int k = 0; k < 3; k++) begin
+      dk5[k] <= dk4[k];
+    end
     index5 <= {buf4, slot4};
   end
 

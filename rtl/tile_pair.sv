@@ -46,12 +46,14 @@ module tile_pair (
   logic        clk_s3;
   logic        clk_s4;
 
-  logic signed [17:0] delta [3];
+  // The delta arrays are packed so that Icarus can copy them whole, with
+  // element 0 on the left as in the unpacked ports.
+  logic [0:2][17:0]   delta;
   logic [47:0]        home_pos;
   logic [47:0]        nb_pos;
   logic [1:0]         nb_off [3];
 
-  logic signed [17:0] dk1 [3];
+  logic [0:2][17:0]   dk1;
   logic signed [15:0] qh1;
   logic signed [15:0] qm1;
   logic               buf1;
@@ -71,13 +73,13 @@ module tile_pair (
   logic               r2_carry;
   logic [31:0]        cutoff_diff;
   logic               cutoff_borrow_n;
-  logic signed [17:0] dk2 [3];
+  logic [0:2][17:0]   dk2;
   logic signed [15:0] qh2;
   logic signed [15:0] qm2;
   logic               buf2;
   logic [1:0]         slot2;
 
-  logic signed [17:0] dk3 [3];
+  logic [0:2][17:0]   dk3;
   logic signed [15:0] qh3;
   logic signed [15:0] qm3;
   logic               buf3;
@@ -208,7 +210,9 @@ module tile_pair (
   );
 
   always_ff @(posedge clk_s2) begin
-    square_rows2 <= square_rows;
+    for (int i = 0; i < 6; i++) begin
+      square_rows2[i] <= square_rows[i];
+    end
     dk2 <= dk1;
     qh2 <= qh1;
     qm2 <= qm1;
@@ -278,7 +282,9 @@ module tile_pair (
   always_ff @(posedge clk_s4) begin
     seg4 <= w_full[19:16];
     t4 <= w_full[15:0];
-    dk4 <= dk3;
+    for (int k = 0; k < 3; k++) begin
+      dk4[k] <= dk3[k];
+    end
     qh4 <= qh3;
     qm4 <= qm3;
     buf4 <= buf3;
