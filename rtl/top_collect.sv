@@ -531,9 +531,13 @@ module top_collect #(
     end
   end
 
+  // Neither gate nor the skid register's enable reads res_ready, whose 400 ps input budget leaves
+  // too little for a clock gate's enable. Each gate is open in every cycle where its registers
+  // can change, and the skid register loads whenever the output register is full. Its data
+  // count only while skid_valid is set.
   msm_icg u_gate_out (
     .clk         (clk),
-    .enable      (push | pop | ~rst_n | ~port_rst_n),
+    .enable      (push | res_valid | ~rst_n | ~port_rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -551,7 +555,7 @@ module top_collect #(
 
   msm_icg u_gate_skid (
     .clk         (clk),
-    .enable      (push | pop | ~rst_n),
+    .enable      (push | (skid_valid & res_valid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -564,7 +568,7 @@ module top_collect #(
     end else begin
       skid_valid <= skid_valid | push;
     end
-    if ((res_valid && !pop && push) || (skid_valid && (!res_valid || pop) && push)) begin
+    if (push && (res_valid || skid_valid)) begin
       skid_data <= push_beat;
     end
   end
