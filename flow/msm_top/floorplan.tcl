@@ -57,7 +57,10 @@ if {abs($tile_h / $row_pair - round($tile_h / $row_pair)) > 1e-6} {
 set column_pitch [snap_up [expr {$tile_w + $plain_channel}] $x_grid]
 lassign $sram_channels channel_ab channel_bc
 set hub_w [expr {3 * $sram_w + $channel_ab + $channel_bc}]
-set x0 $core_margin
+# The tiles' pins lie on M5 tracks of the tile, so each tile stands a whole number of M5
+# pitches from the top's tracks. The west tiles stood half a pitch off, and the detailed
+# router found no access point to some of their pins (DRT-0073).
+set x0 [snap_up $core_margin $x_grid]
 set hub_x [snap_up [expr {$x0 + 3 * $column_pitch}] $x_grid]
 set east_x [snap_up [expr {$hub_x + $hub_w + $plain_channel}] $x_grid]
 for {set c 0} {$c < 6} {incr c} {
@@ -110,6 +113,34 @@ dict for {k inst} $tiles {
     $inst setLocation [um $column_x($c)] [um $south_y]
   }
   $inst setPlacementStatus FIRM
+}
+
+# tile pins on the top's M5 tracks
+set m5_tracks [dict create]
+foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+  dict set m5_tracks $x 1
+}
+set off_track 0
+dict for {k inst} $tiles {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {![dict exists $m5_tracks [expr {[lindex [$inst getLocation] 0] + $centre}]]} {
+          incr off_track
+        }
+      }
+    }
+  }
+}
+if {$off_track > 0} {
+  utl::error FLW 5 "$off_track tile pins lie off the top's M5 tracks"
 }
 
 # hub: three SRAM columns, A (MY) facing B (R0) across the wider channel,
