@@ -26,14 +26,16 @@ Repair on the routes, then legalization::
     worst slack max -88.40, tns max -3946.92
     worst slack min -23.90
 
-The tile views in the build at the time of this run and of ``cts-top-10``'s
-balancing came from the tile's placed database, not from its final layout:
-an earlier view stage had run without the final database as its source.
-Their clock pin took 155 fF at SS (9.4 fF from the final layout) and their
-insertion delay read 1,111 ps (352 ps). The tile clock pins' slew and the
-long delay-buffer chains of the top's tree follow from that, so these
-figures do not stand for the design. The views were written again from the
-final layout before the next top run.
+The tile views that this run and the repair of ``cts-top-11`` read came
+from the tile's placed database, not from its final layout: an earlier view
+stage had run without the final database as its source. Their clock pin
+took 155 fF at SS (9.4 fF from the final layout) and their insertion delay
+read 1,111 ps (352 ps). The tree itself was balanced in ``cts-top-10`` with
+views from the final layout: the tile pins arrive about 510 ps after the
+clock edge, and with 352 ps inside the tile that meets the registers' mean
+of 864 ps. The clock pins' slew and the skew and slack figures above come
+from the wrong views and do not stand for the design. The views were written
+again from the final layout before the next top run.
 
 Detailed route
 --------------
