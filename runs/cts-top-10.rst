@@ -37,9 +37,3 @@ global route takes up. The worst setup paths are ``res_ready`` into the
 collector's output gate and skid registers (-69.1 ps): the port has 400 ps
 of budget and fans out to the enables of 128 skid registers and two clock
 gates.
-
-The tile's Liberty views in the build for this run had been written from
-the tile's placed database, not its final layout (clock pin 155 fF and
-insertion delay 1,111 ps at SS, against 9.4 fF and 352 ps from the final
-layout), so the balancing worked to a wrong tile insertion delay. See
-``groute-top-7``.

@@ -67,12 +67,6 @@ the collector's output gate and skid registers (-76.8 ps). Clock skew, port
 register skew and clock slew were not reported in this run; the tree is
 that of ``cts-top-10``, which the repair holds.
 
-The tile's Liberty views in the build for this run had been written from
-the tile's placed database, not its final layout (clock pin 155 fF and
-insertion delay 1,111 ps at SS, against 9.4 fF and 352 ps from the final
-layout), so the balancing worked to a wrong tile insertion delay. See
-``groute-top-7``.
-
 The tree and its balancing come from ``cts-top-10``, which read the tile's
 views from its final layout. This run's repair read views that had since
 been written from the tile's placed database (clock pin 155 fF and
