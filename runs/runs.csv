@@ -47,3 +47,4 @@ cts-top-10,728b5a8,clock tree and repair (chains by clock),,,,-69.1,-7105,-14.4,
 groute-top-6,728b5a8,global route (50 extra iterations),,,,,,,353,,,3632,3.3,groute-top-6.rst
 cts-top-11,728b5a8,clock tree repair (delay buffers for hold; pass inputs spread),68296,,,-76.8,-5932,0.2,5098 (first pass),,,1770,,cts-top-11.rst
 groute-top-7,728b5a8,global route and repair (on cts-top-11; detailed route stopped at pin access),,,,-88.4,-3947,-23.9,0,,,2945,4.0,groute-top-7.rst
+checks-own-3,9580414,own checks (four-state reset with the tile RTL),,,,,,,,,,,,checks-own-3.rst
