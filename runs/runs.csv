@@ -48,3 +48,4 @@ groute-top-6,728b5a8,global route (50 extra iterations),,,,,,,353,,,3632,3.3,gro
 cts-top-11,728b5a8,clock tree repair (delay buffers for hold; pass inputs spread),68296,,,-76.8,-5932,0.2,5098 (first pass),,,1770,,cts-top-11.rst
 groute-top-7,728b5a8,global route and repair (on cts-top-11; detailed route stopped at pin access),,,,-88.4,-3947,-23.9,0,,,2945,4.0,groute-top-7.rst
 checks-own-3,9580414,own checks (four-state reset with the tile RTL),,,,,,,,,,,,checks-own-3.rst
+bench-top-1,e55ea9a,bench coverage and mutants (collector without res_ready on its gates),,,,,,,,,,1791,,bench-top-1.rst
