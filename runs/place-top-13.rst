@@ -18,7 +18,7 @@ At SS after placement and repair::
     worst slack max -13.62
     tns max -17.33
 
-The worst path runs from a tile's output into the collector's result
-register (-13.6 ps), and the next from a column stage's ``link_grid`` into
-the same register (-3.2 ps). ``res_ready`` no longer appears among the
+The worst path runs from tile 3's scan output to ``scan_out[7]`` (-13.6 ps,
+timed against the 400 ps port budget with ideal clocks), and the next from a
+column stage's ``link_grid`` into the collector's result register (-3.2 ps). ``res_ready`` no longer appears among the
 worst paths.
