@@ -90,7 +90,10 @@ Blocks
 Column ``c`` holds tile ``c`` in the north row (R0) and tile ``c + 6`` in the
 south row (MX), so every tile's pins face the spine. Tiles sit on whole row
 pairs and on a 0.432 um grid in x, so the pins of both orientations stay on
-the M5 tracks.
+the M5 tracks. The west tiles once started at the core margin of 1.08 um,
+half an M5 pitch off that grid, and the detailed router found no access
+point to some of their pins (run ``groute-top-7``). The floorplan now stops
+if any tile pin lies off the top's M5 tracks.
 
 The hub has three SRAM columns of two macros above the spine and three below.
 Column A (MY) and column B (R0) face each other across a 10.8 um channel that
