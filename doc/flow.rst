@@ -54,7 +54,9 @@ the previous database) differs from the stamp stored beside its output.
    * - ``groute-tile``, ``groute-top``
      - ``flow/<level>/groute.tcl``
      - ``cts.odb``
-     - ``groute.odb``: global routes, repair on the routes, congestion
+     - ``groute.odb``: global routes, repair on the routes, congestion;
+       at the top, overflow up to ``groute_overflow_limit`` goes on to
+       detailed route, and more stops the stage
    * - ``droute-tile``, ``droute-top``
      - ``flow/<level>/droute.tcl``
      - ``groute.odb``
@@ -77,6 +79,9 @@ the previous database) differs from the stamp stored beside its output.
    * - ``abstract-tile``, ``views-tile``
      - ``flow/msm_tile/abstract.tcl``
      - ``place.odb``, ``cts.odb`` or the final layout
+       (``ABSTRACT_SOURCE``, ``place.odb`` unless given); views from
+       ``place.odb`` have an ideal clock, so the top's tree and sign-off
+       read the views from the final layout
      - ``msm_tile.lef``, ``msm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, one
        corner a session; from the final layout also SDC, GDS, netlist and
        the timing reports of each corner
