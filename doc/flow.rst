@@ -80,8 +80,9 @@ the previous database) differs from the stamp stored beside its output.
      - ``flow/msm_tile/abstract.tcl``
      - ``place.odb``, ``cts.odb`` or the final layout
        (``ABSTRACT_SOURCE``, ``place.odb`` unless given); views from
-       ``place.odb`` have an ideal clock, so the top's tree and sign-off
-       read the views from the final layout
+       ``place.odb`` have no clock tree (the clock pin then takes 155 fF at
+       SS), so the top's tree and sign-off read the views from the final
+       layout
      - ``msm_tile.lef``, ``msm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, one
        corner a session; from the final layout also SDC, GDS, netlist and
        the timing reports of each corner
