@@ -143,7 +143,7 @@ $(TOP)/synth.v: $(TILE)/synth.v FORCE
 # The spine is sized from the placed tile's cell area.
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE)/msm_tile.lef FORCE
 	$(call stage,floorplan-top,$(TOP)/synth.v $(TILE)/msm_tile.lef $(wildcard $(TILE)/msm_tile_*.lib) $(TILE)/place.odb $(common) \
-		$(addprefix flow/msm_top/,config.tcl floorplan.tcl pdn.tcl) scripts/measure.tcl,\
+		$(addprefix flow/msm_top/,config.tcl floorplan.tcl pdn.tcl pass.tcl) scripts/measure.tcl,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/floorplan.tcl,$(TOP)/floorplan.log)
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb FORCE

@@ -6,6 +6,7 @@ set out build/$level
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/$level/config.tcl
+source flow/$level/pass.tcl
 
 read_verilog $out/synth.v
 link_design $level
@@ -260,30 +261,6 @@ for {set i 0} {$i < $width} {incr i} {
 # row of its pins, found by tracing east_in[i] through the three stages
 # Each flop takes twice its width. Packed side by side, the west array left
 # no room for the bus's wires past its pins, and global routing overflowed there.
-proc trace_bit {block bit} {
-  set cells {}
-  set net [[$block findBTerm "east_in\[$bit\]"] getNet]
-  while {$net ne "NULL" && [llength $cells] < 8} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    lappend cells $next
-    set net "NULL"
-    foreach iterm [$next getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $cells
-}
-
 foreach row [$block getRows] {
   set row_orient([[$row getBBox] yMin]) [$row getOrient]
 }
@@ -291,7 +268,7 @@ for {set i 0} {$i < $width} {incr i} {
   set pin_y [[lindex [[$block findBTerm "east_in\[$i\]"] getBPins] 0] getBBox]
   set row [expr {int(([$pin_y yMin] - [um $y0]) / [um 0.27])}]
   set stage ""
-  foreach inst [trace_bit $block $i] {
+  foreach inst [east_in_chain $block $i 1] {
     if {[[$inst getMaster] getName] eq $scan_flop_cell} {
       regexp {^(u_pass_\w+)\.} [plain_name $inst] -> stage
     }

@@ -1,7 +1,8 @@
 # Pass-through bus: the cells of each east_in bit and their rows
 
-# Cells from east_in[bit] down its single-load nets, up to and including the first scan flop
-proc east_in_chain {block bit {limit 32}} {
+# Cells from east_in[bit] down its single-load nets, up to and including the first scan flop,
+# or through the flops of all three stages
+proc east_in_chain {block bit {through_flops 0} {limit 32}} {
   global scan_flop_cell
   set cells {}
   set net [[$block findBTerm "east_in\[$bit\]"] getNet]
@@ -16,7 +17,7 @@ proc east_in_chain {block bit {limit 32}} {
       break
     }
     lappend cells $next
-    if {[[$next getMaster] getName] eq $scan_flop_cell} {
+    if {!$through_flops && [[$next getMaster] getName] eq $scan_flop_cell} {
       break
     }
     set net "NULL"
