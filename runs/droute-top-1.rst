@@ -19,13 +19,13 @@ The 0th iteration took 40 minutes (7.7 CPU hours, 22 GB peak) and left
     Total wire length = 1036868 um.
     Total number of vias = 787521.
 
-The 1st iteration had worked through 40% of the die after 21 minutes,
-with 16,820 violations left at that point::
+The 1st iteration took 48 minutes (9.2 CPU hours, 24.5 GB peak) and left
+3,568 violations::
 
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 40% with 16820 violations.
-        elapsed time = 00:21:01, memory = 23414.34 (MB).
+    [INFO DRT-0199]   Number of violations = 3568.
+    [INFO DRT-0267] cpu time = 09:09:40, elapsed time = 00:48:23, memory = 20003.71 (MB), peak = 24509.19 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
 
-The run was stopped during that iteration, after about 100 minutes, so the top
-has no routed database, GDS, views or sign-off run yet. The next run
-starts again from ``groute.odb``.
+The run was stopped at the start of the 2nd iteration, after about
+96 minutes, so the top has no routed database, GDS, views or sign-off run
+yet. The next run starts again from ``groute.odb``.

@@ -53,4 +53,4 @@ signoff-tile-6,9580414,sign-off (full recorded),41408,6211,65.6,7.7,0,2.7,,0,,39
 place-top-13,2d8f0f5,placement (tiles on M5 tracks),,,,-13.6,-17.3,,,,,1673,3.7,place-top-13.rst
 cts-top-12,2d8f0f5,clock tree and repair (delay buffers for hold; final tile views),67730,,,-59.2,-2804,-6.4,,,,2365,4.2,cts-top-12.rst
 groute-top-8,2d8f0f5,global route and repair,68299,,,-101.9,-12139,,0,,,2589,3.9,groute-top-8.rst
-droute-top-1,2d8f0f5,detailed route (stopped in the 1st iteration),,,,,,,,24309 (0th iteration),,6000,23.4,droute-top-1.rst
+droute-top-1,2d8f0f5,detailed route (stopped after the 1st iteration),,,,,,,,3568 (1st iteration),,5800,24.5,droute-top-1.rst
