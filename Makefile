@@ -41,7 +41,7 @@ endef
 .NOTPARALLEL:
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile droute-tile route-tile eco-tile final-tile views-tile abstract-tile synth-top floorplan-top place-top \
-	groute-top droute-top route-top final-top views-top tree-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+	groute-top droute-top route-top eco-top final-top views-top tree-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile abstract-tile
 
@@ -99,7 +99,7 @@ $(TILE)/route.odb: $(TILE)/droute.odb FORCE
 
 # Timing ECO on the routed tile: cells swapped to a faster Vt of the same footprint
 $(TILE)/eco.odb: $(TILE)/route.odb FORCE
-	$(call stage,eco-tile,$< $(tile_base) flow/common/cts.tcl flow/common/final.tcl flow/msm_tile/eco.tcl \
+	$(call stage,eco-tile,$< $(tile_base) flow/common/cts.tcl flow/common/final.tcl flow/common/eco.tcl flow/msm_tile/eco.tcl \
 		flow/msm_tile/eco_apply.tcl constraints/msm_tile.func.sdc,\
 		bash -c '$(OPENROAD) flow/msm_tile/eco.tcl && $(OPENROAD) flow/msm_tile/eco_apply.tcl',$(TILE)/eco.log)
 
@@ -130,6 +130,7 @@ cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
 droute-top: $(TOP)/droute.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 ir-top: $(TOP)/ir.rpt
 
@@ -174,7 +175,13 @@ $(TOP)/route.odb: $(TOP)/droute.odb FORCE
 	$(call stage,route-top,$< $(common) $(addprefix flow/msm_top/,config.tcl route.tcl),\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/route.tcl,$(TOP)/route.log)
 
-$(TOP)/final.odb: $(TOP)/route.odb FORCE
+# Timing ECO on the routed top: cells swapped to a faster Vt of the same footprint, with a hold guard
+$(TOP)/eco.odb: $(TOP)/route.odb FORCE
+	$(call stage,eco-top,$< $(common) flow/common/cts.tcl flow/common/final.tcl flow/common/eco.tcl \
+		$(addprefix flow/msm_top/,config.tcl eco.tcl eco_apply.tcl) constraints/msm_top.func.sdc,\
+		bash -c 'env LEVEL=msm_top $(OPENROAD) flow/msm_top/eco.tcl && env LEVEL=msm_top $(OPENROAD) flow/msm_top/eco_apply.tcl',$(TOP)/eco.log)
+
+$(TOP)/final.odb: $(TOP)/eco.odb FORCE
 	$(call stage,final-top,$< $(common) flow/common/final.tcl $(addprefix flow/msm_top/,config.tcl final.tcl),\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/final.tcl,$(TOP)/final.log)
 

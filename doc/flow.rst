@@ -65,16 +65,20 @@ the previous database) differs from the stamp stored beside its output.
      - ``flow/<level>/route.tcl``
      - ``droute.odb``
      - ``route.odb``: fill of every Vt, placement and antenna checks
-   * - ``eco-tile``
-     - ``flow/msm_tile/eco.tcl``
+   * - ``eco-tile``, ``eco-top``
+     - ``flow/<level>/eco.tcl``, ``flow/<level>/eco_apply.tcl``,
+       ``flow/common/eco.tcl``
      - ``route.odb``
-     - ``eco.odb``: cells on paths within 2 ps of failing at SS moved one Vt
+     - ``eco.odb``: cells on paths within 2 ps of failing moved one Vt
        faster, with the routes kept; the clock network stays, except a clock
        gate whose enable is the failing endpoint, which moves one Vt faster
-       for its lower gating setup
+       for its lower gating setup. The tile times SS alone (four rounds of
+       50 endpoints); the top times SS and FF together (six rounds of 1,000
+       endpoints) and undoes a swap that leaves less than 5 ps of hold slack
+       at the cell's output, since its hold cells sit on the failing paths
    * - ``final-tile``, ``final-top``
      - ``flow/<level>/final.tcl``, ``scripts/stream_gds.py``
-     - ``eco.odb`` (tile), ``route.odb`` (top)
+     - ``eco.odb``
      - ``final.odb``, DEF, netlist, SPEF, layout picture, ``final.gds``
    * - ``abstract-tile``, ``views-tile``
      - ``flow/msm_tile/abstract.tcl``

@@ -4,9 +4,6 @@ set level msm_tile
 set out build/$level
 read_db $out/route.odb
 source flow/common/final.tcl
-source $out/eco_swaps.tcl
-foreach {name master} $swaps {
-  swap_vt [[ord::get_db_block] findInst $name] $master
-}
-puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
+source flow/common/eco.tcl
+apply_vt_swaps $out/eco_swaps.tcl
 write_db $out/eco.odb
