@@ -100,8 +100,8 @@ $(TILE)/route.odb: $(TILE)/droute.odb FORCE
 # Timing ECO on the routed tile: cells swapped to a faster Vt of the same footprint
 $(TILE)/eco.odb: $(TILE)/route.odb FORCE
 	$(call stage,eco-tile,$< $(tile_base) flow/common/cts.tcl flow/common/final.tcl flow/common/eco.tcl flow/msm_tile/eco.tcl \
-		flow/msm_tile/eco_apply.tcl constraints/msm_tile.func.sdc,\
-		bash -c '$(OPENROAD) flow/msm_tile/eco.tcl && $(OPENROAD) flow/msm_tile/eco_apply.tcl',$(TILE)/eco.log)
+		flow/common/eco_apply.tcl constraints/msm_tile.func.sdc,\
+		bash -c '$(OPENROAD) flow/msm_tile/eco.tcl && env LEVEL=msm_tile $(OPENROAD) flow/common/eco_apply.tcl',$(TILE)/eco.log)
 
 $(TILE)/final.odb: $(TILE)/eco.odb FORCE
 	$(call stage,final-tile,$< $(tile_base) flow/common/final.tcl flow/msm_tile/final.tcl,\
@@ -178,8 +178,8 @@ $(TOP)/route.odb: $(TOP)/droute.odb FORCE
 # Timing ECO on the routed top: cells swapped to a faster Vt of the same footprint, with a hold guard
 $(TOP)/eco.odb: $(TOP)/route.odb FORCE
 	$(call stage,eco-top,$< $(common) flow/common/cts.tcl flow/common/final.tcl flow/common/eco.tcl \
-		$(addprefix flow/msm_top/,config.tcl eco.tcl eco_apply.tcl) constraints/msm_top.func.sdc,\
-		bash -c 'env LEVEL=msm_top $(OPENROAD) flow/msm_top/eco.tcl && env LEVEL=msm_top $(OPENROAD) flow/msm_top/eco_apply.tcl',$(TOP)/eco.log)
+		flow/common/eco_apply.tcl $(addprefix flow/msm_top/,config.tcl eco.tcl) constraints/msm_top.func.sdc,\
+		bash -c 'env LEVEL=msm_top $(OPENROAD) flow/msm_top/eco.tcl && env LEVEL=msm_top $(OPENROAD) flow/common/eco_apply.tcl',$(TOP)/eco.log)
 
 $(TOP)/final.odb: $(TOP)/eco.odb FORCE
 	$(call stage,final-top,$< $(common) flow/common/final.tcl $(addprefix flow/msm_top/,config.tcl final.tcl),\

@@ -66,8 +66,8 @@ the previous database) differs from the stamp stored beside its output.
      - ``droute.odb``
      - ``route.odb``: fill of every Vt, placement and antenna checks
    * - ``eco-tile``, ``eco-top``
-     - ``flow/<level>/eco.tcl``, ``flow/<level>/eco_apply.tcl``,
-       ``flow/common/eco.tcl``
+     - ``flow/<level>/eco.tcl``, ``flow/common/eco.tcl``,
+       ``flow/common/eco_apply.tcl``
      - ``route.odb``
      - ``eco.odb``: cells on paths within 2 ps of failing moved one Vt
        faster, with the routes kept; the clock network stays, except a clock

@@ -1,6 +1,6 @@
-# msm_tile ECO swaps onto the routed tile: route.odb, eco_swaps.tcl -> eco.odb
+# ECO swaps onto the routed layout of one level (env LEVEL): route.odb, eco_swaps.tcl -> eco.odb
 
-set level msm_tile
+set level $::env(LEVEL)
 set out build/$level
 read_db $out/route.odb
 source flow/common/final.tcl
