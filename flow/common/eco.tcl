@@ -123,7 +123,7 @@ proc report_searched_slack {label} {
         foreach path $paths {
             set total [expr {$total + [get_property $path slack]}]
         }
-        set worst [get_property [find_timing_paths -path_delay $delay -sort_by_slack] slack]
+        set worst [get_property [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0] slack]
         puts [format "%s %s: worst %.1f ps, %d failing endpoints, total %.1f ps" $label $kind $worst \
             [llength $paths] $total]
     }
