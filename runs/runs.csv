@@ -54,3 +54,5 @@ place-top-13,2d8f0f5,placement (tiles on M5 tracks),,,,-13.6,-17.3,,,,,1673,3.7,
 cts-top-12,2d8f0f5,clock tree and repair (delay buffers for hold; final tile views),67730,,,-59.2,-2804,-6.4,,,,2365,4.2,cts-top-12.rst
 groute-top-8,2d8f0f5,global route and repair,68299,,,-101.9,-12139,,0,,,2589,3.9,groute-top-8.rst
 droute-top-1,2d8f0f5,detailed route (stopped after the 1st iteration),,,,,,,,3568 (1st iteration),,5800,24.5,droute-top-1.rst
+droute-top-2,2d8f0f5,detailed route (64 iterations),,,,,,,,8,,12740,24.7,droute-top-2.rst
+eco-top-1,2d8f0f5,Vt-swap ECO on the routed top (extracted; SS and FF),,,,-42.3,-139.8,-14.7,,8,,651,2.9,eco-top-1.rst
