@@ -23,6 +23,26 @@ lef = "build/msm_tile/msm_tile.lef"
 gds = "build/msm_tile/msm_tile.gds"
 lib = { slow = "build/msm_tile/msm_tile_SS.lib", typical = "build/msm_tile/msm_tile_TT.lib", fast = "build/msm_tile/msm_tile_FF.lib" }
 
+# Scan
+# The top's flops are swapped for scan flops after the floorplan and stitched by location after
+# placement, with the tiles' chains threaded into the top's sixteen.
+[[inserted]]
+hold = { scan_en = 0, "g_tile*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# AXI4-Lite slave (Fussen-MSM interface, AXI4-Lite control)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave always answers OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so byte address bits 1 and 0 are ignored, as the interface specifies"
+
 # Power runs
 # make power-runs checks power again with power_run set to idle and quarterload, each over the
 # window that the bench prints for its run.
