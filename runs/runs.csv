@@ -56,3 +56,5 @@ groute-top-8,2d8f0f5,global route and repair,68299,,,-101.9,-12139,,0,,,2589,3.9
 droute-top-1,2d8f0f5,detailed route (stopped after the 1st iteration),,,,,,,,3568 (1st iteration),,5800,24.5,droute-top-1.rst
 droute-top-2,2d8f0f5,detailed route (64 iterations),,,,,,,,8,,12740,24.7,droute-top-2.rst
 eco-top-1,2d8f0f5,Vt-swap ECO on the routed top (extracted; SS and FF),,,,-42.3,-139.8,-14.7,,8,,651,2.9,eco-top-1.rst
+signoff-top-1,2d8f0f5,sign-off checks of the final top in --only parts (no drc),,,,-42.3,-138.6,-15.3,,8,,,12.3,signoff-top-1.rst
+checks-own-4,2d8f0f5,"scan shift, four-state reset, flat timing and power ratios on the final top",,,,-42.3,-193.6,-62.2,,,,,,checks-own-4.rst
