@@ -58,3 +58,31 @@ Verdicts::
             (shift: the same hold misses)
     PASS  corners      11 of 11 items passed, 728 s
     PASS  macros       11 of 11 items passed, 751 s
+    PASS  exceptions   3 of 3 items passed, 1647 s
+    PASS  constrained  19 of 19 items passed, 1648 s
+    PASS  sdc          21 of 21 items passed, 1649 s
+    FAIL  clocks       13 of 16 items passed, 1648 s
+            fail port_skew/func/SS/clk: 0.047899 ns (at most 0.04445), u_pass_west.stored[54]$_DFF_P_/CLK at 0.8914, mean 0.8435; 20 of 983 port registers over
+            fail port_skew/func/TT/clk: 0.046037 ns (at most 0.04445); 20 of 983 port registers over
+            fail port_skew/func/FF/clk: 0.045904 ns (at most 0.04445); 20 of 983 port registers over
+    FAIL  routing      5 of 6 items passed, 2486 s
+            fail rules/Metal_Spacing/M4: 8 in routing/violations.txt: VDD and g_grid[0].u_sram.read_data[13] at 311.187 171.228 um, ... (the 8 of droute-top-2)
+    PASS  levels       1 of 1 items passed
+    ERROR goals        0 of 1 items passed
+            error bench_pairs_per_cycle: this run measured no figure bench_pairs_per_cycle
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for msm_top: run once with --record, and commit it
+    figures: wire_length_um=1.0351e+06 period_ns=0.889 setup_slack_ns=-0.042282 hold_slack_ns=-0.015293 timed_endpoints=64806 exceptions=2 excepted_endpoints=0
+
+``goals`` and ``record`` err because of the split: the bench's figure lies
+in another part, and the top has no recorded run yet, which only a complete
+run with ``--record`` writes. ``drc`` has not run at the top; it comes once
+the rest passes, in a complete run.
+
+What the failures call for: the hub grid's M4 stripes ended further from
+the SRAMs' pin edge (routing); hold delay on the pass-through, ``rst_n`` and
+``res_ready`` inputs and a shorter path from ``cutoff_pending`` to the gate
+enables (slack); the trunk's wire buffer and the west pass-through registers'
+clock branch (clocks); the sequencer's scan-enable tree buffered (electrical);
+bumps or straps nearer the die's east edge (ir).
