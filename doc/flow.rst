@@ -73,10 +73,17 @@ the previous database) differs from the stamp stored beside its output.
      - ``eco.odb``: cells on paths within 2 ps of failing moved one Vt
        faster, with the routes kept; the clock network stays, except a clock
        gate whose enable is the failing endpoint, which moves one Vt faster
-       for its lower gating setup. The tile times SS alone (four rounds of
-       50 endpoints); the top times SS and FF together (six rounds of 1,000
-       endpoints) and undoes a swap that leaves less than 5 ps of hold slack
-       at the cell's output, since its hold cells sit on the failing paths
+       for its lower gating setup. Both levels time SS and FF together. The
+       tile runs four rounds of 50 endpoints, then gives each endpoint with
+       less than 3 ps of hold slack slower cells of the same footprint on its
+       path (one Vt slower, or a buffer to the hold buffer of its width where
+       every via the routes drop on its M1 pins lands on the new cell's pin,
+       clear of its other M1 shapes), keeping a swap only where the setup
+       slack at the cell stays over 10 ps; the apply session checks the fit
+       again on the routed database and stops where it fails. The top runs
+       six rounds of 1,000 endpoints and undoes a swap that leaves less than
+       5 ps of hold slack at the cell's output, since its hold cells sit on
+       the failing paths
    * - ``final-tile``, ``final-top``
      - ``flow/<level>/final.tcl``, ``scripts/stream_gds.py``
      - ``eco.odb``

@@ -66,6 +66,14 @@ inputs were throwaway databases, netlists and reports under
      - ``SRAM pin edges within 0.5 um of an M7 strap: grid0 pin edge at
        311.256 um, M7 strap 310.608 to 311.152 um;`` and the same for grid3,
        grid4 and grid7, ``floorplan-top: failed``
+   * - flow: a hold buffer that the routes do not fit (``check_hold_fits``
+       in ``flow/common/eco_apply.tcl``)
+     - the clean tile's ``route.odb`` with a swap list naming the first
+       ``BUFx2_ASAP7_75t_R`` whose routes do not fit ``HB2xp67_ASAP7_75t_R``
+       (``input6440``); the same call on the eco's own swap
+       (``hold7666``) passes
+     - ``eco: the routes do not fit HB2xp67_ASAP7_75t_R at input6440``, an
+       error that stops the stage
 
 The last one was also met in earnest on the first trial placement:
 timing-driven global placement adds buffers that have no supply connection
