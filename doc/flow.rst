@@ -83,7 +83,7 @@ the previous database) differs from the stamp stored beside its output.
        again on the routed database and stops where it fails. The top runs
        six rounds of 1,000 endpoints and undoes a swap that leaves less than
        5 ps of hold slack at the cell's output, since its hold cells sit on
-       the failing paths
+       the failing paths, and then takes the same hold step as the tile
    * - ``final-tile``, ``final-top``
      - ``flow/<level>/final.tcl``, ``scripts/stream_gds.py``
      - ``eco.odb``

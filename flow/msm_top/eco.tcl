@@ -12,6 +12,9 @@ source flow/common/eco.tcl
 source flow/$level/config.tcl
 set ::clock_tree_built 1
 
+# Hold buffers that fit the routes, found before extraction rewrites the wires
+set hold_fits [find_hold_fits]
+
 # Parasitics of the routes
 # The timer takes the extracted parasitics only from a SPEF, so they are written and read back,
 # once for each corner (one read for both leaves the fast corner's hold a few ps off).
@@ -31,6 +34,11 @@ report_searched_slack "before the swaps:"
 # undone where the hold slack at the cell's output falls below 5 ps. The scan enable is held, as
 # in the functional mode; the shift paths run from QN to SI and pass through none of these cells.
 set swaps [find_vt_swaps 2.0 6 1000 5.0]
+
+# Slower cells on the failing hold paths
+# As on the tile: an endpoint under 3 ps of hold slack gets slower cells of the same footprint,
+# each kept where the setup slack at its outputs stays over 10 ps.
+lappend swaps {*}[find_hold_swaps 3.0 10.0 1000 $hold_fits]
 
 # Timing after the swaps
 report_searched_slack "after the swaps:"
