@@ -101,3 +101,8 @@ memory are those of the stage alone; each record gives its thread count.
      - ``make signoff`` from a clean clone, on the flow of ``bca2fbf``
    * - ``checks-own-5.rst``
      - flat timing on the final top of ``eco-top-2``
+   * - ``eco-tile-3.rst``
+     - the hold step in the routed ECO, on the clean tile, with its views
+       unchanged
+   * - ``signoff-tile-7.rst``
+     - the clean tile's full sign-off after the hold step
