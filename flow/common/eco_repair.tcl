@@ -1,5 +1,6 @@
 # Repair helpers: what a repair added, resized or moved; legalization of those cells alone; the
-# removal of their nets' routes; delay cells at hold endpoints that repair_timing leaves.
+# removal of their nets' routes; delay cells on the hold paths that repair_timing leaves, and the
+# trimming of hold cells that cost setup.
 
 # Cell placements by name (master, x, y, status), to find what a repair added, resized or moved
 proc placement_snapshot {} {
@@ -69,71 +70,174 @@ proc unroute_nets_of {insts} {
     return [dict size $nets]
 }
 
-# Delay cells at the data pins of the hold endpoints that repair_timing leaves under margin ps
-# (RSZ-0064). Each round puts the first of cells (fastest first) in front of each such pin, or
-# moves a cell put there in an earlier round to the next of cells, for up to rounds rounds.
-# Pins of ports and scan enables are left alone; with a filter, the paths for which the command
-# filter, given the path, returns 0; with a setup guard, the pins with less setup slack than
-# setup_guard ps. Returns the number of cells placed.
-proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_guard ""}} {
+# Worst setup or hold slack (ps) through a pin over the loaded corners, or "" if untimed
+proc pin_slack {name kind} {
+    set slack [get_property [get_pins $name] [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
+        return ""
+    }
+    return $slack
+}
+
+# Delay cells on the hold paths that repair_timing leaves under margin ps (RSZ-0064). Each round
+# puts the first of cells (fastest first) on each such path, or moves a cell put there in an
+# earlier round to the next of cells, for up to rounds rounds. A path's cell goes in front of the
+# input pin on it with the most setup slack, nearest the endpoint among equals: where the short
+# path that fails hold and the long path that sets up share the endpoint but not the branch, the
+# delay lands on the short branch alone. Endpoints other than D pins are left alone; with a filter, the paths for which the command filter, given the path,
+# returns 0. With a setup floor (ps), a cell put in or made slower is taken back where the setup
+# slack at its pin falls below it. Returns the number of cells placed.
+proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""}} {
     set block [ord::get_db_block]
     set pads [dict create]
+    set stopped [dict create]
     if {![info exists ::pad_hold_count]} {
         set ::pad_hold_count 0
     }
     for {set round 0} {$round < $rounds} {incr round} {
         set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 \
             -endpoint_path_count 1 -slack_max $margin]
-        # The pins first: an edit frees the paths that the timer found before it.
+        # The pins first: an edit frees the paths that the timer found before it, and a slack
+        # asked for in between stopped the timer (an assertion in its search).
         set found [llength $paths]
-        set names {}
+        set todo {}
         foreach path $paths {
-            set pin [get_property $path endpoint]
-            if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {D}} {
+            set end [get_property $path endpoint]
+            if {[get_property $end is_port] || [get_property $end lib_pin_name] ni {D}} {
                 continue
             }
             if {$filter ne "" && ![{*}$filter $path]} {
                 continue
             }
-            lappend names [get_full_name $pin]
-        }
-        # Setup slack only once the paths are done with: asked for in between, it stopped the
-        # timer (an assertion in its search).
-        unset paths
-        if {$setup_guard ne ""} {
-            set guarded {}
-            foreach name $names {
-                if {[get_property [get_pins $name] slack_max] >= $setup_guard} {
-                    lappend guarded $name
+            set inputs {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+                    continue
                 }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set master [$inst getMaster]
+                if {[$inst isDoNotTouch] || [$master isBlock] || [string match ICG* [$master getName]]
+                    || ([$master isSequential] && [get_full_name $pin] ne [get_full_name $end])} {
+                    continue
+                }
+                lappend inputs [get_full_name $pin]
             }
-            set names $guarded
+            lappend todo [get_full_name $end] $inputs
         }
+        unset paths
         set padded 0
         set grown 0
-        foreach name $names {
-            if {[dict exists $pads $name]} {
-                set inst [$block findInst [dict get $pads $name]]
-                set next [lsearch -exact $cells [[$inst getMaster] getName]]
-                incr next
-                if {$next < [llength $cells]} {
-                    replace_cell [$inst getName] [lindex $cells $next]
-                    incr grown
+        set undone 0
+        foreach {end inputs} $todo {
+            if {[dict exists $stopped $end]} {
+                continue
+            }
+            if {[dict exists $pads $end]} {
+                lassign [dict get $pads $end] name pin
+                set inst [$block findInst $name]
+                set old [[$inst getMaster] getName]
+                set next [expr {[lsearch -exact $cells $old] + 1}]
+                if {$next >= [llength $cells]} {
+                    continue
                 }
+                replace_cell $name [lindex $cells $next]
+                if {$setup_floor ne ""} {
+                    set setup [pin_slack $pin setup]
+                    if {$setup ne "" && $setup < $setup_floor} {
+                        replace_cell $name $old
+                        dict set stopped $end 1
+                        incr undone
+                        continue
+                    }
+                }
+                incr grown
+                continue
+            }
+            # The input with the most setup slack, the endpoint's own pin first among equals
+            set best ""
+            foreach pin [lreverse $inputs] {
+                set setup [pin_slack $pin setup]
+                if {$setup eq ""} {
+                    continue
+                }
+                if {$best eq "" || $setup > $best_setup} {
+                    set best $pin
+                    set best_setup $setup
+                }
+            }
+            if {$best eq ""} {
                 continue
             }
             set count [incr ::pad_hold_count]
-            insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
+            insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $best] \
                 -buffer_name eco_hold_$count -net_name eco_hold_net_$count
             # the new cell is the one that now drives the pin (the tool may suffix its name)
-            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-            dict set pads $name [get_full_name [get_cells -of_objects $driver]]
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction == output"]
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {$setup_floor ne ""} {
+                set setup [pin_slack $best setup]
+                if {$setup ne "" && $setup < $setup_floor} {
+                    remove_buffers [get_cells $name]
+                    dict set stopped $end 1
+                    incr undone
+                    continue
+                }
+            }
+            dict set pads $end [list $name $best]
             incr padded
         }
-        puts "hold pads round $round: $found endpoints under $margin ps, [llength $names] selected, $padded cells put in, $grown made slower"
+        puts "hold pads round $round: $found endpoints under $margin ps, $padded cells put in, $grown made\
+            slower, $undone taken back for setup"
         if {!$padded && !$grown} {
             break
         }
     }
     return [dict size $pads]
+}
+
+# Hold cells that cost setup, trimmed
+# repair_timing -hold put a BUFx2 in front of 22 loads of the result-ready net that needed hold on
+# some and lost up to 100 ps of setup on the rest (clean-3). A cell put in since the snapshot,
+# whose output has less than setup_target ps of setup slack and more than hold_margin ps of hold
+# slack, is resized to the one of cells that leaves the most setup slack with its output still
+# hold_margin ps clear in hold. Returns the number of cells resized.
+proc trim_hold_cells {snapshot setup_target hold_margin cells} {
+    set trimmed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $cells $master] < 0} {
+            continue
+        }
+        set output $name/Y
+        set setup [pin_slack $output setup]
+        set hold [pin_slack $output hold]
+        if {$setup eq "" || $hold eq "" || $setup >= $setup_target || $hold <= $hold_margin} {
+            continue
+        }
+        set best $master
+        set best_setup $setup
+        foreach cell $cells {
+            if {$cell eq $master} {
+                continue
+            }
+            replace_cell $name $cell
+            set cell_setup [pin_slack $output setup]
+            set cell_hold [pin_slack $output hold]
+            if {$cell_setup ne "" && $cell_hold ne "" && $cell_hold >= $hold_margin && $cell_setup > $best_setup} {
+                set best $cell
+                set best_setup $cell_setup
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $master} {
+            puts [format "hold trim: %s %s -> %s, setup %.1f -> %.1f ps" $name $master $best $setup $best_setup]
+            incr trimmed
+        }
+    }
+    return $trimmed
 }

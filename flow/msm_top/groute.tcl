@@ -118,13 +118,16 @@ global_route -start_incremental
 repair_slew_with_gates_free constraints/$level.func.sdc
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
+set before_hold [placement_snapshot]
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
+set trim_cells [concat $hold_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}]
+puts "hold trim: [trim_hold_cells $before_hold $route_setup_margin $hold_margin $trim_cells] cells resized"
 puts "hold pads: [pad_hold_endpoints $hold_margin $hold_cells 4] delay cells at hold endpoints"
 # Paths between clk and axi_clk and paths from input ports lost up to 24 ps of hold from these
 # estimates to the routed layout (rst_n into u_csr.core_ok: +7.0 ps here, -16.7 ps at SS after
 # routing; the register block's read data into the axi_clk flops: down to -6.3 ps; droute-top-3),
-# so their endpoints are padded to a wider margin, where their setup slack leaves room for the
-# largest delay cell.
+# so their endpoints are padded to a wider margin, where their setup slack stays over 20 ps.
 set wide_hold_margin 30
 proc crossing_or_port_path {path} {
   set start_clock [get_property $path startpoint_clock]
@@ -132,7 +135,7 @@ proc crossing_or_port_path {path} {
   expr {[get_property [get_property $path startpoint] is_port] \
     || [get_full_name $start_clock] ne [get_full_name $end_clock]}
 }
-puts "wide hold pads: [pad_hold_endpoints $wide_hold_margin $hold_cells 4 crossing_or_port_path 100] delay cells at crossing and input-port hold endpoints"
+puts "wide hold pads: [pad_hold_endpoints $wide_hold_margin $hold_cells 4 crossing_or_port_path 20] delay cells at crossing and input-port hold endpoints"
 set_dont_use [get_lib_cells $hold_cells]
 # Slew again, since a delay cell that hold repair puts in can drive a long wire: hold24116 (an
 # HB cell) read 434.5 ps at SS into a tile-column register against the 320 ps limit
