@@ -342,13 +342,23 @@ times its area. On the same balanced tree it placed 3,895 hold cells where
 it had placed 8,157 BUFx2, and hold after legalization went from -14.4 to
 +0.2 ps (runs ``cts-top-10`` and ``cts-top-11``).
 
-At global route, the hold endpoints that repair leaves under its 10 ps
-margin get delay cells of their own in front of their data pins. The paths
-between ``clk`` and ``axi_clk`` and from input ports lost up to 24 ps of
-hold from the global-route estimates to the routed layout (``rst_n`` into
+At global route, a hold cell that repair put in and that leaves its
+output short of setup (under 5 ps) while over 10 ps clear in hold is
+resized to the delay buffer or buffer that leaves the most setup slack with
+the hold margin kept. On the clean clone's database, repair had put a BUFx2
+in front of 22 loads of the result-ready net and cost up to 99 ps of setup
+there (run ``clean-3``). The hold endpoints that repair leaves under its
+10 ps margin then get delay cells of their own, each in front of the input
+on its failing path with the most setup slack, so that where the short path
+that fails hold and the long path that sets up part before the endpoint,
+the delay lands on the short branch. The paths between ``clk`` and
+``axi_clk`` and from input ports lost up to 24 ps of hold from the
+global-route estimates to the routed layout (``rst_n`` into
 ``u_csr.core_ok``: +7.0 ps before, -16.7 ps after; run ``droute-top-3``),
-so their endpoints are padded to 30 ps where their setup slack is at least
-100 ps. On the database of ``groute-top-9`` this selected 36 endpoints.
+so their endpoints are padded to 30 ps, and a cell is taken back where it
+leaves less than 20 ps of setup slack. On the clean clone's database the
+trim resized 41 cells and the wide pads kept 180 cells (run
+``groute-top-10``).
 
 The sign-off configuration lists scan under ``[[inserted]]``, holding
 ``scan_en`` at 0 and naming ``scan_in*`` and ``scan_out*`` as rewired ports.

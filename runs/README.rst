@@ -106,3 +106,9 @@ memory are those of the stage alone; each record gives its thread count.
        unchanged
    * - ``signoff-tile-7.rst``
      - the clean tile's full sign-off after the hold step
+   * - ``clean-3.rst``
+     - the clean clone carried on to the top's global route, and its
+       detailed route killed for memory
+   * - ``groute-top-10.rst``
+     - hold cells trimmed and hold pads on the short branch at the top's
+       global route, and why the input-port paths stay tight

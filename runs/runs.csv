@@ -73,3 +73,6 @@ clean-2,2d8f0f5,make signoff from a clean clone at bca2fbf (tile from global rou
 checks-own-5,2d8f0f5,flat timing on the final top of eco-top-2 (4 sessions),,,,-26.5,-74.2,-59.6,,,,1200,,checks-own-5.rst
 eco-tile-3,2d8f0f5,ECO (Vt swaps and the hold step; SS and FF),41372,,,5.6,0,2.4,,,,97,1.76,eco-tile-3.rst
 signoff-tile-7,2d8f0f5,sign-off (full; not a --record run),41372,6205,,5.9,0,2.4,,0,,4073,,signoff-tile-7.rst
+clean-3,2d8f0f5,make from a clean clone at 1a7aba4: top global route (detailed route killed for memory),,,83,-111.8,-7242,,0,,,3578,4.09,clean-3.rst
+groute-top-10,2d8f0f5,global route and repair on clean-3's clock tree (hold trim and branch pads; 2 threads),,,,-78.4,-6199,-3.8,0,,,5587,4.09,groute-top-10.rst
+signoff-tile-8,2d8f0f5,sign-off (full recorded; layout of eco-tile-3),41372,6205,,5.9,0,2.4,,0,,,,signoff-tile-7.rst

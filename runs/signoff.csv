@@ -8,18 +8,18 @@ msm_tile,bench_quarterload_end_ns,17006.6
 msm_tile,bench_quarterload_start_ns,262.71
 msm_tile,bench_workload_end_ns,26288.6
 msm_tile,bench_workload_start_ns,262.71
-msm_tile,cell_area_um2,6210.89
+msm_tile,cell_area_um2,6205.35
 msm_tile,core_area_um2,9535.09
 msm_tile,die_area_um2,9916.73
 msm_tile,excepted_endpoints,0
 msm_tile,exceptions,2
-msm_tile,hold_slack_ns,0.002692
+msm_tile,hold_slack_ns,0.002355
 msm_tile,period_ns,0.889
-msm_tile,power_mw,9.14172
-msm_tile,setup_slack_ns,0.007732
-msm_tile,synth_cells,35677
+msm_tile,power_mw,9.12197
+msm_tile,setup_slack_ns,0.005899
+msm_tile,synth_cells,35661
 msm_tile,timed_endpoints,26192
-msm_tile,wire_length_um,165915
+msm_tile,wire_length_um,165444
 msm_top,bench_cycles,29276
 msm_top,bench_idle_end_ns,7398.71
 msm_top,bench_idle_start_ns,269.822
