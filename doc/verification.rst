@@ -234,8 +234,13 @@ beat taken to the last result beat, summed over its phases.
      - R8, R10
    * - ``test=empty``
      - ``empty``
-     - a pass in which eight tiles hold no home atom, then a grid pass and
-       a readout
+     - a cell of 52 atoms, whose second pass leaves eight tiles to answer
+       EMPTY, a grid pass and a readout, then a pass of one home atom and
+       three passes of 48 so short that each pass end waits for the drains
+       of the last; then tile 3 alone, after its EMPTY answer, in four
+       passes of four home atoms with ``res_ready`` held low for the first
+       600 cycles, so that its drains wait for credits and each pass end
+       must wait for the tile's own last word
      - S5
    * - ``test=idle``
      - ``workload`` registers only

@@ -621,6 +621,15 @@ def case_empty():
         phase.descriptor(pass_descriptor(n, counts))
         phase.send(TARGET_RING, homes[:n] + neighbors)
     phase.read(STATUS_ADDRESS, PAIRS_LO_ADDRESS)
+
+    # Tile 3 alone, after its EMPTY answer above. The bench holds the result stream while these passes run,
+    # so the tile's drain waits for credits and each pass end must wait for the tile's own last word.
+    phase = case.phase()
+    phase.write(TILE_EN_ADDRESS, 1 << 3)
+    for start in (0, 4, 8, 12):
+        phase.descriptor(pass_descriptor(4, counts))
+        phase.send(TARGET_RING, homes[start:start + 4] + neighbors)
+    phase.read(STATUS_ADDRESS, PAIRS_LO_ADDRESS)
     return case
 
 

@@ -12,6 +12,7 @@ module msm_tb;
   localparam longint RUN_LIMIT = 200000;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 2;
+  localparam int EMPTY_HOLD_CYCLES = 600;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -1302,6 +1303,27 @@ module msm_tb;
     if (!ready_low_seen || !valid_while_not_ready) fail("back-pressure never held a waiting result beat");
   endtask
 
+  // Phase 1 of the empty case runs tile 3 alone, which answered EMPTY in phase 0. The result stream is held
+  // from the start of the phase until after its last pass end, so the tile's drains wait for credits and
+  // every pass end waits for the tile's last word of the pass before.
+  task automatic run_empty();
+    bit held;
+    held = 1'b0;
+    fork
+      begin
+        wait (case_active && current_phase == 1);
+        res_ready <= 1'b0;
+        repeat (EMPTY_HOLD_CYCLES) begin
+          step();
+          if (res_valid) held = 1'b1;
+        end
+        res_ready <= 1'b1;
+      end
+    join_none
+    run_case("empty", 1'b0);
+    if (!held) fail("no result beat waited while tile 3 ran alone");
+  endtask
+
   task automatic send_fill_beat(input logic [127:0] beat);
     bit taken;
     step();
@@ -1857,7 +1879,7 @@ module msm_tb;
       end
       "axi": run_axi();
       "resets": run_resets();
-      "empty": run_case("empty", 1'b0);
+      "empty": run_empty();
       "idle": run_idle();
       "quarterload": run_quarterload();
       default: fail($sformatf("unknown test %s", test));
