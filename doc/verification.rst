@@ -86,11 +86,9 @@ The bench loads its own configurations under a partial mask. ``TILE_EN``
 takes effect only when a descriptor starts, so the bench writes the mask,
 starts a grid pass of its own (a restriction of 256 words, about 300
 cycles) and writes the shift, the cutoff and the table while that pass runs.
-The writes wait for the end of the pass and then reach the tiles in
-consecutive cycles, the table entry first, so a tile that takes a write
-enable one cycle late keeps the old value and fails the run. The table load
-starts at the segment of the new cutoff, which the pairs just inside it use
-in every tile.
+The writes wait for the end of the pass and then reach the tiles one after
+another, the table entry first. The table load starts at the segment of the
+new cutoff, which the pairs just inside it use in every tile.
 
 The AXI4-Lite master is a pair of tasks, one for writes and one for reads,
 which can run at once. Each presents its request at a ``clk`` edge of a given
@@ -178,7 +176,9 @@ beat taken to the last result beat, summed over its phases.
        each readout first reads the last two words of its region, which are
        written back last; ``TILE_EN`` changes four times at random while the
        descriptors run; prints the grid input words a cycle before each
-       readout
+       readout; then on each tile alone a restriction along z of four
+       lines of four words, followed at once by a readout of its last two
+       words and then the whole result
      - R4, R5, R6
    * - ``test=mode``
      - ``mode``

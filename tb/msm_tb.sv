@@ -1032,8 +1032,8 @@ module msm_tb;
     end
 
     // The tiles take the partial mask when the grid pass starts. Everything written while it runs waits for
-    // its end, so the first table entry, the cutoff and the shift reach the tiles in consecutive cycles. The
-    // first entry is the segment of the cutoff, which the pairs just inside it use in every tile.
+    // its end and then goes out as soon as the tiles are idle. The first entry is the segment of the cutoff,
+    // which the pairs just inside it use in every tile.
     first_segment = int'((cutoff << 4) >> (shift + 16)) % 16;
     write_register(ADDR_TILE_EN, own_mask, next_phase());
     masked_grid_pass();
@@ -1811,6 +1811,38 @@ module msm_tb;
              results_seen);
   endtask
 
+  // A grid pass on each tile alone, each followed at once by a readout of the last two words it writes.
+  // With one tile enabled, only that tile's rs_last holds the readout back. A restriction along z of four
+  // short lines leaves the collector empty for a cycle or two before the tile's last word arrives.
+  task automatic run_single_tile_passes();
+    int size [3];
+    int source;
+    int destination;
+
+    size = '{4, 2, 4};
+    for (int t = 0; t < tile_count; t++) begin
+      write_register(ADDR_TILE_EN, 32'h1 << t, next_phase());
+      source = 64 * t;
+      destination = 1024 + 64 * t;
+      built_beats = 0;
+      built_lines = 0;
+      grid_pass_copy(0, 2, source, destination, size);
+      push_beat(fill_header(2, 0, 12));
+      push_beat(grid_descriptor(0, 2, source, destination, size));
+      push_beat('0);
+      push_beat(readout_descriptor(destination + 6, 2));
+      push_beat('0);
+      push_beat(readout_descriptor(destination, 8));
+      push_beat('0);
+      push_readout(destination + 6, 2);
+      push_readout(destination, 8);
+      push_line(LINE_END, '0);
+      run_built_phase($sformatf("the grid pass on tile %0d alone", t), built_beats, built_lines - 1);
+    end
+    write_register(ADDR_TILE_EN, (32'h1 << tile_count) - 1, next_phase());
+    $display("grid passes on each tile alone: bit-exact");
+  endtask
+
   // A phase whose fill and expected results the bench has built in fill_mem and expect_mem
   task automatic run_built_phase(input string where, input int beats, input int lines);
     phase_first_fill = -1;
@@ -1868,6 +1900,7 @@ module msm_tb;
       "grid": begin
         run_case("grid", 1'b0);
         run_grid_sequence(10);
+        run_single_tile_passes();
       end
       "mode": run_case("mode", 1'b0);
       "backpressure": run_backpressure();
