@@ -1303,25 +1303,27 @@ module msm_tb;
     if (!ready_low_seen || !valid_while_not_ready) fail("back-pressure never held a waiting result beat");
   endtask
 
+  // The flag is kept in the module, not in the task. A task variable that a forked process outlives keeps
+  // the simulator from flattening the bench, and its largest file then takes over half an hour to compile.
+  bit empty_hold_seen = 1'b0;
+
   // Phase 1 of the empty case runs tile 3 alone, which answered EMPTY in phase 0. The result stream is held
   // from the start of the phase until after its last pass end, so the tile's drains wait for credits and
   // every pass end waits for the tile's last word of the pass before.
   task automatic run_empty();
-    bit held;
-    held = 1'b0;
     fork
       begin
         wait (case_active && current_phase == 1);
         res_ready <= 1'b0;
         repeat (EMPTY_HOLD_CYCLES) begin
           step();
-          if (res_valid) held = 1'b1;
+          if (res_valid) empty_hold_seen = 1'b1;
         end
         res_ready <= 1'b1;
       end
     join_none
     run_case("empty", 1'b0);
-    if (!held) fail("no result beat waited while tile 3 ran alone");
+    if (!empty_hold_seen) fail("no result beat waited while tile 3 ran alone");
   endtask
 
   task automatic send_fill_beat(input logic [127:0] beat);
