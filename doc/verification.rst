@@ -323,9 +323,12 @@ All eleven runs pass on both configurations, in the runs ``top-bench-1``
 (``signoff run signoff/msm_tile.toml --only bench,coverage``), Verilator 5.046
 with one thread a run. The tile configuration runs the same eleven runs with
 ``dut.g_tile[0].u_tile`` as the design, and sign-off then follows every tile
-copy. The times below are wall times of single runs on the shared machine.
-They move with its load by about a fifth, so the 31 s in all leave little
-room under the 40 s that the bench should keep to.
+copy. On the top they pass again in ``bench-top-2``, after ``test=grid`` and
+``test=empty`` grew, and the top's times below are from that run. The tile
+configuration was not run again since. The times are wall times of single
+runs on the shared machine. They move with its load by a fifth or more, so
+the 31 to 33 s in all leave little room under the 40 s that the bench should
+keep to.
 
 .. list-table::
    :header-rows: 1
@@ -336,51 +339,52 @@ room under the 40 s that the bench should keep to.
      - Tile configuration
    * - ``test=workload``
      - 10.96 pairs a cycle over 29,276 cycles, mean home group 44.2
-     - 10.0 s
+     - 9.3 s
      - 9.5 s
    * - ``test=cells``
      - bit-exact, 253 force records
-     - 2.4 s
+     - 2.6 s
      - 2.3 s
    * - ``test=grid``
-     - bit-exact, 2,212 result beats of the case and 410 of the bench's own passes
-     - 2.6 s
+     - bit-exact, 2,212 result beats of the case, 410 of the bench's own
+       passes and 60 of the passes on single tiles
+     - 3.5 s
      - 2.9 s
    * - ``test=mode``
      - bit-exact
-     - 0.2 s
+     - 0.5 s
      - 0.2 s
    * - ``test=backpressure +seed=1``
      - bit-exact
-     - 1.1 s
+     - 0.9 s
      - 1.0 s
    * - ``test=quarter``
      - bit-exact at both cutoffs, also on the zero and the random configuration
-     - 2.1 s
+     - 2.5 s
      - 2.2 s
    * - ``test=axi``
      - bit-exact, every directed check passes
-     - 2.8 s
+     - 3.3 s
      - 2.4 s
    * - ``test=resets +seed=2``
      - bit-exact after every reset
-     - 3.5 s
+     - 2.9 s
      - 3.4 s
    * - ``test=empty``
      - bit-exact
-     - 0.6 s
+     - 0.8 s
      - 0.6 s
    * - ``test=idle``
      - nothing started
-     - 1.9 s
+     - 2.1 s
      - 1.5 s
    * - ``test=quarterload``
      - bit-exact
-     - 3.9 s
+     - 4.3 s
      - 5.0 s
    * - All runs
      -
-     - 31.0 s
+     - 32.8 s
      - 31.2 s
 
 The grid rates are far below the 5.33 reads a cycle that the specification
@@ -392,11 +396,11 @@ Coverage
 ~~~~~~~~
 
 ``signoff run signoff/msm_top.toml --only coverage`` reaches 99.75% of lines
-and 98.8% of branches over all runs on the RTL of ``728b5a8``, with no
-exclusion. The top's coverage was not run again after the cases changed. In
-the tile configuration (``bench-1``) the runs reach 100% of the tile's 584
-lines and 161 branches, by the block testbench alone as well. The points of
-the top that no run reached are these.
+(2,005 of 2,010) and 98.8% of branches (753 of 762) over all runs in
+``bench-top-2``, with no exclusion. In the tile configuration (``bench-1``)
+the runs reach 100% of the tile's 584 lines and 161 branches, by the block
+testbench alone as well. The points of the top that no run reached are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -410,16 +414,10 @@ the top that no run reached are these.
      - no input leads there: a header of target 3 starts no data, the
        engine's register clock runs in the idle state only for a start,
        and every state code in use is listed
-   * - ``top_fill``, a grid fill word that waits for a write-back to its bank
-     - needs a grid fill while a grid pass writes back, which the cases
-       leave to chance, since the interface leaves that order to the host
    * - ``top_grid``, a setup cycle without a setup push, and the read
        counters outside the read state
      - the engine's setups are never refused by a full broadcast queue in
        these runs
-   * - ``top_seq``, a claimed pass that starts before its home atoms are
-       loaded
-     - needs the fill to fall behind a pass of one slot a neighbor
 
 Mutation
 ~~~~~~~~
@@ -480,40 +478,72 @@ which is what binds at a release. Before the changes below the same draw gave
        1. Only clock power changes, and no port shows it.
      - equivalent in function, a survivor
 
-The top's run (``top-mutants-1``, ``signoff run signoff/msm_top.toml --only
-mutants``) draws over every module, one tile copy at a time, and runs the
-block testbench alone. It catches 28 of 30 (93.3%, bar 85%) and 17 of 20 in
-control logic (85%, bar 70%), as before the changes. All five survivors are in
-one tile copy, and the tile testbench catches each of them at the tile's ports
-(it runs in the tile's sign-off only). Through the top they need sequences
-that its sequencer does not send.
+The top's run (``signoff run signoff/msm_top.toml --only mutants``) draws
+over every module, one tile copy at a time, and runs the block testbench
+alone. In ``top-mutants-1`` it caught 28 of 30 (93.3%, bar 85%) and 17 of 20
+in control logic (85%, bar 70%), and the five survivors were all in tile
+copies. The tile testbench catches each of them at the tile's ports, but it
+runs in the tile's sign-off only. Two of them now fail a run of the block
+testbench, and on the same draw ``bench-top-2`` catches 29 of 30 (96.7%) and
+18 of 20 (90%). For the other three we found no input at the block's ports
+that shows them. The reasons are below. They are arguments from the RTL, not
+proofs, and the three stay listed as survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the block testbench does not see it
-   * - ``tile_ctrl``, ``drain_ready`` stuck at 0 in the grid pop condition
-       (tile 4)
-     - a grid word is lost only while a drain holds the output, and the
-       sequencer waits for every ``rs_last`` before it changes mode
+     - What it changes
+     - Now
+   * - ``tile_grid``, ``g_fifo[1].last`` stuck at 1 (tile 1)
+     - every word read from FIFO entry 1 carries ``rs_last``, so the
+       sequencer takes the tile's grid job as finished after its first such
+       word. A readout queued behind the pass then starts once the engine
+       has read every word and the collector is empty, which happens a
+       cycle or two before the tile's last word arrives.
+     - caught by ``test=grid``: the readout right behind the pass on tile 1
+       alone returns the old value of the last word. The window is short,
+       so a change in the timing of the tile or the collector can close it.
    * - ``tile_ctrl``, ``!drain_ready`` stuck at 0 in ``empty_pending``
        (tile 3)
-     - the EMPTY answer is never cleared, so the tile sends EMPTY words
-       again and again, but the collector only ends the tile's answer with
-       them and drops them, and no port of these runs shows the repeats
+     - after its first EMPTY answer the tile sends EMPTY words, each with
+       ``rs_last``, whenever it holds a credit and has nothing else to send.
+       The collector drops them, but each one closes the tile's drain at the
+       sequencer, so a PASS_END can reach the tile while its drain still
+       waits for credits, and the drain is cut short.
+     - caught by ``test=empty``: with tile 3 alone and the result stream
+       held, the records of its second pass are cut short and a record of
+       a later pass comes in their place
+   * - ``tile_ctrl``, ``drain_ready`` stuck at 0 in the grid pop condition
+       (tile 4)
+     - a grid word is popped without being sent, in a cycle where a force
+       drain holds the output while a grid word waits. Through the top the
+       two never meet in one tile. A GRID_SETUP goes out only when the block
+       is idle, after every enabled tile has sent the ``rs_last`` that ends
+       its drain. A pass after a grid pass starts only when every tile has
+       sent its last grid word, which leaves its FIFO empty, and its drain
+       begins at a PASS_END later still. ``rst_n`` clears the drain and the
+       FIFO together.
+     - a survivor, equivalent at the block's ports as far as we can see
    * - ``tile_ctrl``, ``take`` inverted in the shift write enable (tile 2)
-     - the write moves to the next cycle without a command, and the top
-       always sends a cycle without one after a SEG_SHIFT command
-   * - ``tile_ctrl``, ``take`` inverted in the table write enable (tile 8)
-     - an entry is lost only when another command follows it in the next
-       cycle, which the quarter run's own configurations try to arrange.
-       Why tile 8 shows no lost entry there is not traced yet.
-   * - ``tile_grid``, ``g_fifo[1].last`` stuck at 1 (tile 1)
-     - an early ``rs_last`` closes the tile's answer at the sequencer a few
-       words too soon, which shows only if a readout of those words starts
-       before their write-back. No run of tile 1 reached that, and a run
-       that does is not written yet.
+       and in the table write enable (tile 8)
+     - the write moves from the cycle that takes a CONFIG or TABLE command
+       to the cycles in which the port register holds it untaken, and the
+       register keeps it until the tile takes another command. The
+       sequencer pushes such a command only into an empty queue while the
+       tiles are idle, nothing can join it before it leaves, and the next
+       command leaves at least two cycles after it. A stall only delays
+       both. So the tile always has a cycle in which the mutant writes the
+       same value, and no pair reads the register before then. A core reset
+       ends with a HOME command in the port register, which it loads
+       through the reset from the sequencer's queue.
+     - survivors, equivalent at the block's ports as far as we can see
+
+To back the last two rows we ran every test once more with a monitor bound to
+the tiles (outside the bench, which sees only ports). In no run did a tile
+take a command in the cycle after a TABLE or CONFIG command, of which each
+tile takes about 500 over the runs, and in no run did a force drain and a
+waiting grid word meet in one tile.
 
 The interface gives no rule for clock-gate activity, and the benches see only
 ports, so no run checks a gate enable. A gate mutant is caught only where it

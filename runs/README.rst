@@ -101,3 +101,6 @@ memory are those of the stage alone; each record gives its thread count.
      - ``make signoff`` from a clean clone, on the flow of ``bca2fbf``
    * - ``checks-own-5.rst``
      - flat timing on the final top of ``eco-top-2``
+   * - ``bench-top-2.rst``
+     - runs for the top's mutant survivors 26 and 105, and why 3, 98 and 103
+       stay

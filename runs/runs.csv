@@ -71,3 +71,4 @@ eco-top-2,2d8f0f5,Vt-swap ECO on the routed top (extracted; SS and FF),,,,-19.8,
 signoff-top-3,2d8f0f5,complete sign-off run of the final top (eco-top-2 layout),,,,-19.8,-22.0,-16.6,,0,,4151,,droute-top-3.rst
 clean-2,2d8f0f5,make signoff from a clean clone at bca2fbf (tile from global route; top to the clock tree),,,,+5.9,0,-0.9,,0,,,,clean-2.rst
 checks-own-5,2d8f0f5,flat timing on the final top of eco-top-2 (4 sessions),,,,-26.5,-74.2,-59.6,,,,1200,,checks-own-5.rst
+bench-top-2,dc50aec,bench coverage and mutants (runs for the top's mutant survivors),,,,,,,,,,1459,,bench-top-2.rst
