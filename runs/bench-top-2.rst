@@ -33,11 +33,13 @@ the cycle right after a TABLE or CONFIG command, or a force drain that meets a
 waiting grid word. The same monitor, run once on every test, saw neither. The
 reasons are in *Fussen-MSM verification*, section "Mutation".
 
-The first run of the new bench stopped in the C++ compile: a task variable
-that the empty run's forked process kept alive stopped Verilator from
-flattening ``msm_tb``, and its largest file compiled at ``-O1`` for over half
-an hour. ``dc50aec`` keeps the flag in the module, and the build is as fast as
-before.
+We stopped the first run of the new bench in its C++ compile. A task
+variable that the empty run's forked process kept alive stopped Verilator
+from flattening ``msm_tb``, and its largest file had compiled at ``-O1`` for
+over half an hour. ``dc50aec`` keeps the flag in the module, and the build is
+as fast as before. The next attempt failed at once, because a comment line
+that began with the word Verilator was read as a pragma
+(``%Error-BADVLTPRAGMA``), and the comment was reworded.
 
 ``signoff run -j 3 signoff/msm_top.toml --only
 lock,design,bench,coverage,mutants`` on ``dc50aec``, the same draw (40
