@@ -112,3 +112,6 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``groute-top-10.rst``
      - hold cells trimmed and hold pads on the short branch at the top's
        global route, and why the input-port paths stay tight
+   * - ``bench-top-2.rst``
+     - runs for the top's mutant survivors 26 and 105, and why 3, 98 and 103
+       stay

@@ -51,3 +51,10 @@ Coverage stays at 100% of lines and branches, and mutants at 93.3% over all
 modules (survivors 22 and 26) and 95% in control logic (survivor 103), as in
 ``signoff-tile-6``. The drc check ran its deck on 36 of the die's 108
 windows, as it does by default.
+
+The same layout was then signed off once more as a recorded run
+(``signoff-tile-8``: ``signoff run -j 6 signoff/msm_tile.toml --record`` at
+``a333fae``): SIGNOFF PASS with the same figures, which it wrote to
+``runs/signoff.csv``. Both runs used the block testbench as it stood before
+``bench-top-2``; the tile's sign-off has not run on the testbench of that
+record.

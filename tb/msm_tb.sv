@@ -12,6 +12,7 @@ module msm_tb;
   localparam longint RUN_LIMIT = 200000;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 2;
+  localparam int EMPTY_HOLD_CYCLES = 600;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -1031,8 +1032,8 @@ module msm_tb;
     end
 
     // The tiles take the partial mask when the grid pass starts. Everything written while it runs waits for
-    // its end, so the first table entry, the cutoff and the shift reach the tiles in consecutive cycles. The
-    // first entry is the segment of the cutoff, which the pairs just inside it use in every tile.
+    // its end and then goes out as soon as the tiles are idle. The first entry is the segment of the cutoff,
+    // which the pairs just inside it use in every tile.
     first_segment = int'((cutoff << 4) >> (shift + 16)) % 16;
     write_register(ADDR_TILE_EN, own_mask, next_phase());
     masked_grid_pass();
@@ -1300,6 +1301,29 @@ module msm_tb;
     res_ready <= 1'b1;
     fill_gaps = 1'b0;
     if (!ready_low_seen || !valid_while_not_ready) fail("back-pressure never held a waiting result beat");
+  endtask
+
+  // The flag is kept in the module, not in the task. A task variable that a forked process outlives keeps
+  // the simulator from flattening the bench, and its largest file then takes over half an hour to compile.
+  bit empty_hold_seen = 1'b0;
+
+  // Phase 1 of the empty case runs tile 3 alone, which answered EMPTY in phase 0. The result stream is held
+  // from the start of the phase until after its last pass end, so the tile's drains wait for credits and
+  // every pass end waits for the tile's last word of the pass before.
+  task automatic run_empty();
+    fork
+      begin
+        wait (case_active && current_phase == 1);
+        res_ready <= 1'b0;
+        repeat (EMPTY_HOLD_CYCLES) begin
+          step();
+          if (res_valid) empty_hold_seen = 1'b1;
+        end
+        res_ready <= 1'b1;
+      end
+    join_none
+    run_case("empty", 1'b0);
+    if (!empty_hold_seen) fail("no result beat waited while tile 3 ran alone");
   endtask
 
   task automatic send_fill_beat(input logic [127:0] beat);
@@ -1789,6 +1813,38 @@ module msm_tb;
              results_seen);
   endtask
 
+  // A grid pass on each tile alone, each followed at once by a readout of the last two words it writes.
+  // With one tile enabled, only that tile's rs_last holds the readout back. A restriction along z of four
+  // short lines leaves the collector empty for a cycle or two before the tile's last word arrives.
+  task automatic run_single_tile_passes();
+    int size [3];
+    int source;
+    int destination;
+
+    size = '{4, 2, 4};
+    for (int t = 0; t < tile_count; t++) begin
+      write_register(ADDR_TILE_EN, 32'h1 << t, next_phase());
+      source = 64 * t;
+      destination = 1024 + 64 * t;
+      built_beats = 0;
+      built_lines = 0;
+      grid_pass_copy(0, 2, source, destination, size);
+      push_beat(fill_header(2, 0, 12));
+      push_beat(grid_descriptor(0, 2, source, destination, size));
+      push_beat('0);
+      push_beat(readout_descriptor(destination + 6, 2));
+      push_beat('0);
+      push_beat(readout_descriptor(destination, 8));
+      push_beat('0);
+      push_readout(destination + 6, 2);
+      push_readout(destination, 8);
+      push_line(LINE_END, '0);
+      run_built_phase($sformatf("the grid pass on tile %0d alone", t), built_beats, built_lines - 1);
+    end
+    write_register(ADDR_TILE_EN, (32'h1 << tile_count) - 1, next_phase());
+    $display("grid passes on each tile alone: bit-exact");
+  endtask
+
   // A phase whose fill and expected results the bench has built in fill_mem and expect_mem
   task automatic run_built_phase(input string where, input int beats, input int lines);
     phase_first_fill = -1;
@@ -1846,6 +1902,7 @@ module msm_tb;
       "grid": begin
         run_case("grid", 1'b0);
         run_grid_sequence(10);
+        run_single_tile_passes();
       end
       "mode": run_case("mode", 1'b0);
       "backpressure": run_backpressure();
@@ -1857,7 +1914,7 @@ module msm_tb;
       end
       "axi": run_axi();
       "resets": run_resets();
-      "empty": run_case("empty", 1'b0);
+      "empty": run_empty();
       "idle": run_idle();
       "quarterload": run_quarterload();
       default: fail($sformatf("unknown test %s", test));
