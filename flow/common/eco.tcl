@@ -12,11 +12,12 @@ proc faster_vt_twin {master} {
     return ""
 }
 
-# Worst hold slack at an instance's output pins over the loaded corners (ps), or "" if untimed
-proc output_hold_slack {inst} {
+# Worst setup (slack_max) or hold (slack_min) slack at an instance's output pins over the loaded
+# corners (ps), or "" if untimed
+proc output_slack {inst property} {
     set worst ""
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
+        set slack [get_property $pin $property]
         if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
             continue
         }
@@ -75,7 +76,7 @@ proc find_vt_swaps {margin rounds path_count hold_guard} {
             set old [[$inst getMaster] getName]
             swap_vt $inst $twin
             if {$hold_guard ne ""} {
-                set slack [output_hold_slack $inst]
+                set slack [output_slack $inst slack_min]
                 if {$slack ne "" && $slack < $hold_guard} {
                     swap_vt $inst $old
                     incr undone
@@ -334,21 +335,6 @@ proc check_hold_fits {file_name} {
     }
 }
 
-# Worst setup slack at an instance's output pins over the loaded corners (ps), or "" if untimed
-proc output_setup_slack {inst} {
-    set worst ""
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
-            continue
-        }
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
 # Endpoints with less than margin ps of hold slack get slower cells on their paths, nearest the
 # endpoint first, one cell at a time until the endpoint meets margin. Each swap is undone where
 # the setup slack at the cell's outputs falls below setup_guard (ps) or the endpoint gains
@@ -394,7 +380,7 @@ proc find_hold_swaps {margin setup_guard path_count fits} {
                 }
                 set old [[$inst getMaster] getName]
                 swap_vt $inst $twin
-                set setup [output_setup_slack $inst]
+                set setup [output_slack $inst slack_max]
                 set slack [get_property [get_pins $end_pin] slack_min]
                 if {($setup ne "" && $setup < $setup_guard) || $slack <= $end_slack} {
                     swap_vt $inst $old
