@@ -77,3 +77,4 @@ clean-3,2d8f0f5,make from a clean clone at 1a7aba4: top global route (detailed r
 groute-top-10,2d8f0f5,global route and repair on clean-3's clock tree (hold trim and branch pads; 2 threads),,,,-78.4,-6199,-3.8,0,,,5587,4.09,groute-top-10.rst
 signoff-tile-8,2d8f0f5,sign-off (full recorded; layout of eco-tile-3),41372,6205,,5.9,0,2.4,,0,,,,signoff-tile-7.rst
 bench-top-2,dc50aec,bench coverage and mutants (runs for the top's mutant survivors),,,,,,,,,,1459,,bench-top-2.rst
+signoff-tile-9,2d8f0f5,sign-off (full; testbench of bench-top-2; not recorded),41372,6205,,5.9,0,2.4,,0,,2834,,signoff-tile-7.rst
