@@ -78,7 +78,9 @@ through the steps of the interface's pair arithmetic table. Where the whole
 table is known, each expected force record must equal this prediction as well
 as the model's line. For its own grid passes the bench keeps a copy of the
 grid banks and works every line through the interface's stencils. The two
-agree on all 889 force records of the cases, so the bench is an independent
+agree on all 1,094 force records of the cases (the bench runs of
+signoff-tile-9, each case's line "force records also equal to the bench's
+pair arithmetic" summed), so the bench is an independent
 check of the model as much as of the RTL. After ``rst_n`` the table counts
 as unknown until it is loaded again.
 
@@ -325,7 +327,9 @@ with one thread a run. The tile configuration runs the same eleven runs with
 ``dut.g_tile[0].u_tile`` as the design, and sign-off then follows every tile
 copy. On the top they pass again in ``bench-top-2``, after ``test=grid`` and
 ``test=empty`` grew, and the top's times below are from that run. The tile
-configuration was not run again since. The times are wall times of single
+configuration ran the grown bench in the sign-off run ``signoff-tile-9``, where
+all eleven runs pass; that run did not keep times of single runs, so the tile
+column still gives the times of ``bench-1``. The times are wall times of single
 runs on the shared machine. They move with its load by a fifth or more, so
 the 31 to 33 s in all leave little room under the 40 s that the bench should
 keep to.
