@@ -584,8 +584,9 @@ and a crash all count as misses.
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - both levels' final netlists and SPEF from their sign-off runs
-     - setup or hold slack is negative in a mode at a corner, a net is not
-       annotated, or a file is missing
+     - setup or hold slack is negative in a mode at a corner, a driver is
+       not annotated (an input port that reaches no pin only listed), or a
+       file is missing
    * - ``power-runs``, ``power-ratios``
      - ``scripts/power_ratios.py``
      - ``report.json`` of six power checks
@@ -663,6 +664,13 @@ the sign-off command, and the script reports setup and hold WNS and TNS for
 each. The SRAM has only its typical view, which both corners read. Note that
 the SDC's port budgets here count from the mean clock arrival over the
 registers of both levels, not the top's alone.
+
+Every driver that ``report_parasitic_annotation`` lists as unannotated or
+partly annotated is a miss, except an input port whose net of the same name
+reaches no pin: it has no wire, so there is nothing to annotate, and the
+session lists it as unloaded (the four unread byte-address bits of
+``s_axi_awaddr`` and ``s_axi_araddr``). A listing whose lines do not add up
+to the report's counts is a miss as well.
 
 Power ratios
 ~~~~~~~~~~~~

@@ -42,6 +42,15 @@ inputs were throwaway databases, netlists and reports under
      - the placed netlists of both levels, which have no SPEF yet
      - ``missing build/signoff/msm_top/parasitics/SS.spef``, ``509587
        unannotated and 0 partly annotated nets``, every session fails
+   * - ``scripts/flat_timing.tcl``, unloaded input ports
+     - func SS on the final top of the flow of ``f90b08b`` with the
+       ``*D_NET`` of ``res_ready`` cut out of its SPEF (the 4 unread
+       byte-address inputs and an SRAM clock buffer that drives nothing are
+       unannotated as well)
+     - ``4 unloaded input ports, no wire to annotate: s_axi_araddr[0] ...``,
+       ``miss: 2 unannotated and 0 partly annotated drivers ...: res_ready
+       sram_clock_63870/Y``, ``FAIL, 3 misses``; on the uncut SPEF the same
+       session lists the 4 ports as unloaded and misses on the buffer alone
    * - ``scripts/power_ratios.py``
      - hand-made reports with the top's idle standard-cell power raised
        from 3 to 9 mW, and with ``macro_power_mw`` taken out of one report

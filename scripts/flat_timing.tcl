@@ -96,6 +96,17 @@ if {[file exists $tile_spef]} {
 }
 with_output_to_variable annotation { report_parasitic_annotation }
 puts $annotation
+# An input port whose net reaches no pin has no wire, so there is nothing to annotate: it is
+# listed as unloaded and is no miss. Every other driver in the listing is a miss, and a listing
+# whose lines do not add up to the counts is a miss too.
+# The port's net is the top-level net of its name; a port without one stays a miss.
+proc unloaded_input_port {name} {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} { return 0 }
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { return 0 }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] == 0}]
+}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     miss "parasitic annotation report not read"
@@ -105,7 +116,39 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     set handle [open $file w]
     puts $handle $listing
     close $handle
-    miss "$unannotated unannotated and $partial partly annotated nets, listed in $file"
+    set section ""
+    set listed(unannotated) {}
+    set listed(partial) {}
+    set unread {}
+    foreach line [split $listing "\n"] {
+        if {[string trim $line] eq ""} { continue }
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section unannotated
+        } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            lappend listed($section) $name
+        } else {
+            lappend unread $line
+        }
+    }
+    if {[llength $unread] || [llength $listed(unannotated)] != $unannotated
+        || [llength $listed(partial)] != $partial} {
+        miss "the unannotated listing in $file does not add up to $unannotated and $partial\
+            ([llength $unread] lines not read)"
+    }
+    set unloaded {}
+    set missing {}
+    foreach name $listed(unannotated) {
+        if {[unloaded_input_port $name]} { lappend unloaded $name } else { lappend missing $name }
+    }
+    if {[llength $unloaded]} {
+        puts "$label: [llength $unloaded] unloaded input ports, no wire to annotate: [join $unloaded { }]"
+    }
+    if {[llength $missing] + [llength $listed(partial)] > 0} {
+        miss "[llength $missing] unannotated and [llength $listed(partial)] partly annotated\
+            drivers, listed in $file: [join [lrange [concat $missing $listed(partial)] 0 9] { }]"
+    }
 }
 
 # Constraints
