@@ -238,7 +238,7 @@ checks-top: $(TOP)/place.odb $(TOP)/floorplan.odb $(TILE)/place.odb
 # Own checks
 # Scan shift, four-state reset, flat timing and power ratios, for what the sign-off command does
 # not measure. Each input is a variable, so that a check can also run on an earlier netlist.
-.PHONY: own-checks scan-tile scan-top reset-check flat-timing power-runs power-ratios signoff
+.PHONY: own-checks scan-tile scan-top reset-check checks-final flat-timing power-runs power-ratios signoff
 CHECKS := build/checks
 CELL_MODELS := $(CHECKS)/asap7_cells.v
 KIT_EMPTY := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -291,7 +291,17 @@ power-ratios:
 		--top-quarterload $(POWER)/msm_top-quarterload/report.json \
 		--tile-quarterload $(POWER)/msm_tile-quarterload/report.json
 
-OWN_CHECKS = scan-tile scan-top reset-check flat-timing power-runs power-ratios
+# The SLVT share and the gated flops on the final netlists and layouts, and the starting
+# utilization, which is measured on the floorplans as in checks-tile and checks-top.
+checks-final:
+	env DATABASE=$(TILE)/floorplan.odb TARGET_PCT=58 TOLERANCE_PCT=1 $(OPENROAD) scripts/utilization.tcl
+	env DATABASE=$(TOP)/floorplan.odb BLOCK_DATABASE=$(TILE)/place.odb TARGET_PCT=52 TOLERANCE_PCT=1 \
+		$(OPENROAD) scripts/utilization.tcl
+	python3 scripts/slvt_share.py $(TILE)/final.v
+	python3 scripts/slvt_share.py $(TOP)/final.v
+	env DATABASE=$(TOP)/final.odb BLOCK_DATABASE=$(TILE)/final.odb $(OPENROAD) scripts/gated_flops.tcl
+
+OWN_CHECKS = scan-tile scan-top reset-check checks-final flat-timing power-runs power-ratios
 
 own-checks:
 	@failed=""; \

@@ -558,7 +558,9 @@ Own checks
 
 The sign-off command does not trace scan chains, simulate in four states,
 time the two levels flat or compare power runs, so four short scripts of our
-own cover these. ``make own-checks`` runs them all, and ``make signoff`` runs
+own cover these. The scripts that hold the placed design to the targets for
+utilization, SLVT share and gated flops run once more on the final layouts.
+``make own-checks`` runs them all, and ``make signoff`` runs
 them after the sign-off command has run on the tile and the top. Each
 prints one line for every miss, ends on PASS or FAIL, and exits non-zero on a
 miss. A missing file, a netlist or report that cannot be read, a compile error
@@ -581,6 +583,13 @@ and a crash all count as misses.
      - the RTL, and the tile's ``synth.v``
      - a control output is unknown after the resets, or a run does not
        compile or finish
+   * - ``checks-final``
+     - ``scripts/utilization.tcl``, ``scripts/slvt_share.py``,
+       ``scripts/gated_flops.tcl``
+     - the floorplans (starting utilization), the final netlists (SLVT) and
+       the final top with the final tile (gated flops)
+     - utilization is off its target by more than a point, SLVT is above
+       32% at a level, or fewer than 90% of flops are gated
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - both levels' final netlists and SPEF from their sign-off runs
