@@ -358,7 +358,13 @@ global-route estimates to the routed layout (``rst_n`` into
 so their endpoints are padded to 30 ps, and a cell is taken back where it
 leaves less than 20 ps of setup slack. On the clean clone's database the
 trim resized 41 cells and the wide pads kept 180 cells (run
-``groute-top-10``).
+``groute-top-10``). Routed, that database missed hold at one endpoint by
+1.1 ps at FF after the ECO, where the layout before missed at 16 (run
+``clean-4``). Its setup went from -78.4 ps at global route to -64.4 ps on
+the routed wires and -48.6 ps after the Vt swaps, and the three misses
+left include one that no stage repairs: the top's input buffer on a scan
+input drives 37 fF of wire into a tile's pin, since the tile's Liberty
+view gives its pins no slew limit.
 
 The sign-off configuration lists scan under ``[[inserted]]``, holding
 ``scan_en`` at 0 and naming ``scan_in*`` and ``scan_out*`` as rewired ports.

@@ -115,3 +115,8 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``bench-top-2.rst``
      - runs for the top's mutant survivors 26 and 105, and why 3, 98 and 103
        stay
+   * - ``clean-4.rst``
+     - ``make signoff`` from a clean clone through the top's detailed
+       route, ECO, GDS and views, both sign-off runs (the tile passes, the
+       top fails on slack and slew) and the own checks; picture
+       ``final-top-3.png``

@@ -78,3 +78,9 @@ groute-top-10,2d8f0f5,global route and repair on clean-3's clock tree (hold trim
 signoff-tile-8,2d8f0f5,sign-off (full recorded; layout of eco-tile-3),41372,6205,,5.9,0,2.4,,0,,,,signoff-tile-7.rst
 bench-top-2,dc50aec,bench coverage and mutants (runs for the top's mutant survivors),,,,,,,,,,1459,,bench-top-2.rst
 signoff-tile-9,2d8f0f5,sign-off (full; testbench of bench-top-2; not recorded),41372,6205,,5.9,0,2.4,,0,,2834,,signoff-tile-7.rst
+droute-top-4,2d8f0f5,detailed route of groute-top-10's database in the clean clone (5 iterations),,,,,,,,0,,9016,25.0,clean-4.rst
+eco-top-3,2d8f0f5,Vt-swap ECO and hold step on the routed top (extracted; SS and FF),,,,-48.6,-80.6,-1.1,,0,,505,3.4,clean-4.rst
+signoff-tile-10,2d8f0f5,sign-off (full; the clean clone's tile; 2 cores beside the top's route; not recorded),41372,6205,,5.9,0,2.4,,0,6.6,6372,,clean-4.rst
+signoff-top-4,2d8f0f5,complete recorded sign-off run of the final top (eco-top-3 layout),62275,11111,83.4,-47.3,-78.0,-1.1,,0,5.0,3150,14.6,clean-4.rst
+checks-own-6,2d8f0f5,"scan shift, reset, utilization, SLVT, gated flops, flat timing and power ratios on the final layouts of clean-4",,,,-90.7,-127.0,-42.9,,,5.0,,,clean-4.rst
+clean-4,2d8f0f5,make signoff from a clean clone at 839b52a: both levels to GDS and views; both sign-off runs and the own checks,62275,,,-47.3,-78.0,-1.1,0,0,,,25.0,clean-4.rst

@@ -29,15 +29,15 @@ msm_top,bench_quarterload_end_ns,17006.6
 msm_top,bench_quarterload_start_ns,262.71
 msm_top,bench_workload_end_ns,26288.6
 msm_top,bench_workload_start_ns,262.71
-msm_top,cell_area_um2,11052.4
-msm_top,core_area_um2,166756
-msm_top,die_area_um2,168643
+msm_top,cell_area_um2,11110.6
+msm_top,core_area_um2,166439
+msm_top,die_area_um2,168325
 msm_top,excepted_endpoints,0
 msm_top,exceptions,2
-msm_top,hold_slack_ns,-0.016575
+msm_top,hold_slack_ns,-0.001144
 msm_top,period_ns,0.889
-msm_top,power_mw,100.983
-msm_top,setup_slack_ns,-0.019758
+msm_top,power_mw,210.671
+msm_top,setup_slack_ns,-0.047304
 msm_top,synth_cells,49766
 msm_top,timed_endpoints,64806
-msm_top,wire_length_um,1.02559e+06
+msm_top,wire_length_um,1.02092e+06
