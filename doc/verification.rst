@@ -486,8 +486,9 @@ The top's run (``signoff run signoff/msm_top.toml --only mutants``) draws
 over every module, one tile copy at a time, and runs the block testbench
 alone. In ``top-mutants-1`` it caught 28 of 30 (93.3%, bar 85%) and 17 of 20
 in control logic (85%, bar 70%), and the five survivors were all in tile
-copies. The tile testbench catches each of them at the tile's ports, but it
-runs in the tile's sign-off only. Two of them now fail a run of the block
+copies. The tile testbench catches each of them at the tile's ports (run
+``tile-survivors-1``, on copies of the tile RTL with each change written in
+by hand), but it runs in the tile's sign-off only. Two of them now fail a run of the block
 testbench, and on the same draw ``bench-top-2`` catches 29 of 30 (96.7%) and
 18 of 20 (90%). For the other three we found no input at the block's ports
 that shows them. The reasons are below. They are arguments from the RTL, not

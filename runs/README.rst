@@ -120,3 +120,6 @@ memory are those of the stage alone; each record gives its thread count.
        route, ECO, GDS and views, both sign-off runs (the tile passes, the
        top fails on slack and slew) and the own checks; picture
        ``final-top-3.png``
+   * - ``tile-survivors-1.rst``
+     - the top's five mutant survivors, written by hand into the tile RTL,
+       each caught by the tile testbench

@@ -84,3 +84,4 @@ signoff-tile-10,2d8f0f5,sign-off (full; the clean clone's tile; 2 cores beside t
 signoff-top-4,2d8f0f5,complete recorded sign-off run of the final top (eco-top-3 layout),62275,11111,83.4,-47.3,-78.0,-1.1,,0,5.0,3150,14.6,clean-4.rst
 checks-own-6,2d8f0f5,"scan shift, reset, utilization, SLVT, gated flops, flat timing and power ratios on the final layouts of clean-4",,,,-90.7,-127.0,-42.9,,,5.0,,,clean-4.rst
 clean-4,2d8f0f5,make signoff from a clean clone at 839b52a: both levels to GDS and views; both sign-off runs and the own checks,62275,,,-47.3,-78.0,-1.1,0,0,,,25.0,clean-4.rst
+tile-survivors-1,2d8f0f5,tile testbench on the top's five mutant survivors written into the tile RTL (5 of 5 caught),,,,,,,,,,,,tile-survivors-1.rst
