@@ -238,7 +238,7 @@ checks-top: $(TOP)/place.odb $(TOP)/floorplan.odb $(TILE)/place.odb
 # Own checks
 # Scan shift, four-state reset, flat timing and power ratios, for what the sign-off command does
 # not measure. Each input is a variable, so that a check can also run on an earlier netlist.
-.PHONY: own-checks scan-tile scan-top reset-check checks-final flat-timing power-runs power-ratios signoff
+.PHONY: own-checks scan-tile scan-top reset-check checks-final tile-pin-slew flat-timing power-runs power-ratios signoff
 CHECKS := build/checks
 CELL_MODELS := $(CHECKS)/asap7_cells.v
 KIT_EMPTY := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -301,7 +301,15 @@ checks-final:
 	python3 scripts/slvt_share.py $(TOP)/final.v
 	env DATABASE=$(TOP)/final.odb BLOCK_DATABASE=$(TILE)/final.odb $(OPENROAD) scripts/gated_flops.tcl
 
-OWN_CHECKS = scan-tile scan-top reset-check checks-final flat-timing power-runs power-ratios
+# Slew at the tiles' input pins of the final top, which the tile's views do not limit
+tile-pin-slew:
+	@failed=0; \
+	for corner in SS FF; do \
+		env CORNER=$$corner sta -no_init -exit scripts/tile_pin_slew.tcl || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+OWN_CHECKS = scan-tile scan-top reset-check checks-final tile-pin-slew flat-timing power-runs power-ratios
 
 own-checks:
 	@failed=""; \

@@ -561,6 +561,11 @@ The sign-off command does not trace scan chains, simulate in four states,
 time the two levels flat or compare power runs, so four short scripts of our
 own cover these. The scripts that hold the placed design to the targets for
 utilization, SLVT share and gated flops run once more on the final layouts.
+The tile's Liberty views give its input pins no slew limit and only scalar
+setup and hold constraints, so neither the top's repair, nor the sign-off
+command's electrical check, nor the top's timing sees a slow edge at a
+tile pin; ``tile-pin-slew`` holds each of them to the 320 ps that the kit's
+cells allow.
 ``make own-checks`` runs them all, and ``make signoff`` runs
 them after the sign-off command has run on the tile and the top. Each
 prints one line for every miss, ends on PASS or FAIL, and exits non-zero on a
@@ -591,6 +596,12 @@ and a crash all count as misses.
        the final top with the final tile (gated flops)
      - utilization is off its target by more than a point, SLVT is above
        32% at a level, or fewer than 90% of flops are gated
+   * - ``tile-pin-slew``
+     - ``scripts/tile_pin_slew.tcl``
+     - the top's final netlist and SPEF from its sign-off run, with the
+       tile's Liberty view, func mode at SS and FF
+     - a tile input pin's slew is over the kit cells' 320 ps, or a file,
+       the time unit or the annotation report cannot be read
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - both levels' final netlists and SPEF from their sign-off runs

@@ -51,6 +51,12 @@ inputs were throwaway databases, netlists and reports under
        ``miss: 2 unannotated and 0 partly annotated drivers ...: res_ready
        sram_clock_63870/Y``, ``FAIL, 3 misses``; on the uncut SPEF the same
        session lists the 4 ports as unloaded and misses on the buffer alone
+   * - ``scripts/tile_pin_slew.tcl``
+     - the final top of ``clean-4`` (``signoff-top-4``'s netlist and SPEF)
+     - SS: ``1860 tile input pins, worst 366.0 ps at
+       g_tile[8].u_tile/scan_in[1], 6 over 320 ps``, ``FAIL``; FF: 348.1
+       ps, 1 over, ``FAIL``; the same session at FF with ``LIMIT_PS=400``
+       passes
    * - ``scripts/power_ratios.py``
      - hand-made reports with the top's idle standard-cell power raised
        from 3 to 9 mW, and with ``macro_power_mw`` taken out of one report

@@ -144,6 +144,18 @@ Utilization, SLVT and gated flops (``make checks-final``)::
     slvt_share: 5.0% SLVT of 62275 cells (RVT 48115, LVT 11037, SLVT 3123), limit 32%  PASS
     gated_flops: 98.7% behind clock gates (own 13399 of 14513, 12 x msm_tile 6470 of 6480), limit 90%  PASS
 
+Slew at the tiles' input pins (``make tile-pin-slew``, added after the
+setup miss above showed a 358 ps edge at a tile pin that no check had
+flagged; run on the same final top)::
+
+    tile_pin_slew: func SS: 1860 tile input pins, worst 366.0 ps at g_tile[8].u_tile/scan_in[1], 6 over 320 ps
+    tile_pin_slew: func SS: miss: 353.0 ps at g_tile[11].u_tile/xb_data[53] (and 4 more on tile 11's xb_data)
+    tile_pin_slew: func FF: 1860 tile input pins, worst 348.1 ps at g_tile[8].u_tile/scan_in[1], 1 over 320 ps
+
+At SS 125 pins are over 200 ps. The tile's views give the pins no slew
+limit, so the global route's repair never buffered these nets, and their
+scalar constraints hide what a slow edge costs inside the tile.
+
 Flat timing (``make flat-timing`` with the script of ``250619f``, both
 levels' final netlists from the sign-off runs' ``layout/final.v``, each
 tile copy's SPEF by ``read_spef -path``; 391, 413, 300 and 305 s)::
