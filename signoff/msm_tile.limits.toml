@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"  # outline fixed at RTL freeze: 84.240 x 117.720 um
+min = 9910
+max = 9920

@@ -83,5 +83,10 @@ load_ff = 10
 figure = "bench_pairs_per_cycle"
 min = 10.0
 
+[[goal]]
+figure = "die_area_um2"  # outline fixed at RTL freeze: 589.248 x 286.200 um
+min = 168600
+max = 168650
+
 [power]
 macro_mw.fakeram_256x64 = 3.5  # assumed per SRAM for IR analysis
