@@ -118,7 +118,7 @@ ABSTRACT_SOURCE ?= $(TILE)/place.odb
 abstract_routed = $(if $(filter %/final.odb,$(ABSTRACT_SOURCE)),$(TILE)/final.gds)
 $(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) $(abstract_routed) FORCE
 	$(call stage,abstract-tile,$< $(abstract_routed) $(if $(abstract_routed),$(TILE)/msm_tile.spef) $(tile_base) flow/common/cts.tcl flow/common/final.tcl \
-		flow/msm_tile/abstract.tcl constraints/msm_tile.func.sdc,\
+		flow/msm_tile/abstract.tcl scripts/lib_tables.py constraints/msm_tile.func.sdc,\
 		bash -c 'for corner in SS TT FF; do env LEVEL=msm_tile CORNER=$$corner SOURCE=$< $(OPENROAD) flow/msm_tile/abstract.tcl || exit 1; done',$(TILE)/abstract.log)
 
 # Top
