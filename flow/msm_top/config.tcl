@@ -1,12 +1,14 @@
 # msm_top settings by stage of the flow
 
 # floorplan
-# The spine and the pass channel heights come from the track counts in the
-# floorplan document (M4 plus M6 after the power straps, at 70% use). The
-# floorplan makes the spine taller where the starting utilization needs it.
+# The outline was declared at RTL freeze and is placed as given. The spine takes the height
+# that the tiles and the pass channel leave, and must hold at least the track count of the
+# floorplan document (M4 plus M6 after the power straps, at 70% use).
+set die_size {589.248 286.200}
 set core_utilization 0.52
+set utilization_tolerance 1.0
 set utilization_band {50 60}
-set spine_height 24.84
+set min_spine_height 24.84
 set pass_channel_height 12.42
 set core_margin 1.08
 set plain_channel 2.16

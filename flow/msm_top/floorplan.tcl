@@ -71,10 +71,24 @@ for {set c 0} {$c < 6} {incr c} {
     set column_x($c) [expr {$east_x + ($c - 3) * $column_pitch}]
   }
 }
-set die_w [snap_up [expr {$column_x(5) + $tile_w + $core_margin}] $x_grid]
+lassign $die_size die_w die_h
+set columns_w [snap_up [expr {$column_x(5) + $tile_w + $core_margin}] $x_grid]
+if {abs($columns_w - $die_w) > 1e-6} {
+  utl::error FLW 12 [format "columns need a die %.3f um wide, the declared outline is %.3f um" $columns_w $die_w]
+}
 
-# spine: at least its track count, and tall enough that the cells of both
-# levels and the SRAMs fill the core at the starting utilization
+# rows south to north: pass channel, south tiles, spine, north tiles
+set y0 $core_margin
+set south_y [expr {$y0 + $pass_channel_height}]
+set spine_y [expr {$south_y + $tile_h}]
+set spine_height [expr {$die_h - 2 * $core_margin - $pass_channel_height - 2 * $tile_h}]
+set north_y [expr {$spine_y + $spine_height}]
+if {$spine_height < $min_spine_height - 1e-6
+    || abs($spine_height / $row_pair - round($spine_height / $row_pair)) > 1e-6} {
+  utl::error FLW 13 [format "spine %.3f um: under %.2f um or not whole row pairs" $spine_height $min_spine_height]
+}
+
+# starting utilization of the declared outline: the cells of both levels and the SRAMs
 source scripts/measure.tcl
 set tile_cells [lindex [block_areas [read_other_block build/msm_tile/place.odb]] 0]
 lassign [block_areas $block] used macro_areas
@@ -84,16 +98,12 @@ dict for {master areas} $macro_areas {
   }
 }
 set core_w [expr {$die_w - 2 * $core_margin}]
-set needed [expr {$used / $core_utilization / $core_w - $pass_channel_height - 2 * $tile_h}]
-set spine_height [expr {max($spine_height, [snap_up $needed $row_pair])}]
-puts [format "cells and SRAMs %.1f um2, spine %.2f um" $used $spine_height]
-
-# rows south to north: pass channel, south tiles, spine, north tiles
-set y0 $core_margin
-set south_y [expr {$y0 + $pass_channel_height}]
-set spine_y [expr {$south_y + $tile_h}]
-set north_y [expr {$spine_y + $spine_height}]
-set die_h [snap_up [expr {$north_y + $tile_h + $core_margin}] $row_pair]
+set utilization [expr {100.0 * $used / $core_w / ($die_h - 2 * $core_margin)}]
+puts [format "cells and SRAMs %.1f um2, spine %.2f um, starting utilization %.2f%%" $used $spine_height $utilization]
+if {abs($utilization - 100.0 * $core_utilization) > $utilization_tolerance} {
+  utl::error FLW 14 [format "starting utilization %.2f%% is outside %.0f +- %.0f%%" \
+    $utilization [expr {100.0 * $core_utilization}] $utilization_tolerance]
+}
 
 initialize_floorplan -die_area "0 0 $die_w $die_h" \
   -core_area "$core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]" \
