@@ -47,23 +47,32 @@ and ``s_axi_aresetn`` on ``axi_clk``.
        ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and no register value
        changes
 
-The length of ``rst_n`` covers its two register stages into the tiles, one
-cycle of clock-gate latency and one ``axi_clk`` edge. While ``rst_n`` is low,
-and until the cycle after it rises, ``fill_ready`` is low and ``res_valid`` is
-low. A stream transfer can be accepted in the first ``clk`` cycle after
-``rst_n`` has been high at a rising edge of ``clk``.
+``rst_n`` is registered at its pin, and the rest of the block takes the core
+reset from that register, one ``clk`` cycle after the port. The length of
+``rst_n`` covers the pin register, the hub and column registers into the
+tiles, one cycle of clock-gate latency and one ``axi_clk`` edge. ``fill_ready``
+and ``res_valid`` are low in every cycle after the second ``clk`` edge at
+which ``rst_n`` is low, and ``fill_ready`` stays low until the second edge
+at which it is high again. A stream transfer can be accepted from the second
+``clk`` cycle after ``rst_n`` has been high at a rising edge of ``clk``.
 
-The AXI slave samples ``rst_n`` at the rising edges of ``axi_clk``, so that
-its ready outputs leave from ``axi_clk`` registers and keep their output
-budget. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
-from the first ``axi_clk`` edge at which ``rst_n`` is sampled low until one
-``axi_clk`` cycle after an edge at which it is sampled high. The register
-map takes ``rst_n`` through the same register stage as the rest of the core.
-When ``rst_n`` first falls at the ``clk`` edge in the middle of an ``axi_clk``
-cycle, a write or read can still complete at the next ``axi_clk`` edge. The
-register map is then in reset, so such a write is lost and such a read
-returns 0, as for a transfer taken at the edge at which ``rst_n`` is
-sampled. While ``s_axi_aresetn`` is low the slave's ready and valid outputs
+In the cycle that the pin register adds, after the first edge that samples
+``rst_n`` low, the ports still work as before the reset: a fill beat can be
+taken and a result beat can leave at the next edge, and the reset that
+follows clears the fill beat with the rest of the core. The cycle after the
+first edge that samples ``rst_n`` high is still in reset, with ``fill_ready``
+and ``res_valid`` low.
+
+The AXI slave samples the pin register at the rising edges of ``axi_clk``,
+so that its ready outputs leave from ``axi_clk`` registers and keep their
+output budget. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
+low in every ``axi_clk`` cycle that starts at an edge at which the pin
+register is low, and from the first ``axi_clk`` edge at which it is high
+again they follow the slave. The register map takes the core reset through
+the same pin and hub registers as the rest of the core, so a write or read
+that completes at the first ``axi_clk`` edge after the pin register falls
+meets the register map in reset: such a write is lost and such a read
+returns 0. While ``s_axi_aresetn`` is low the slave's ready and valid outputs
 are low, and the core goes on with its passes.
 
 Pass-through data is not reset. ``east_out`` is unknown for the first three

@@ -168,10 +168,11 @@ rest. The accumulator buffer bit travels with the broadcast and no tile keeps
 it by counting pass ends.
 
 Both resets are synchronous. Every clock-gate enable is forced on while its
-domain's reset is asserted, so resets reach gated flops. ``rst_n`` reaches
-the tiles through two register stages, so its minimum length of 8 ``clk``
-cycles covers those two stages, one cycle of gate latency, one ``axi_clk``
-edge and margin. While ``rst_n`` is low no port accepts a transfer.
+domain's reset is asserted, so resets reach gated flops. ``rst_n`` is
+registered at its pin and reaches the tiles through a hub and a column
+register after it, so its minimum length of 8 ``clk`` cycles covers those
+three stages, one cycle of gate latency, one ``axi_clk`` edge and margin.
+No port accepts a transfer while the logic behind it is in reset.
 ``s_axi_aresetn`` clears the AXI slave alone.
 
 Clocks

@@ -371,25 +371,22 @@ ready low, until that entry has been broadcast.
 Resets and clock gating
 -----------------------
 
-``rst_n`` passes a hub register in ``top_bcast`` and a column register in
-each ``top_col`` before it reaches the tiles, which register it once more.
-The hub units run from the hub register. ``fill_ready``, ``res_valid`` and
-the flag that opens the AXI ready outputs sample ``rst_n`` at the port, so
-they are low from the first cycle after the edge at which ``rst_n`` is low.
-The AXI ready outputs are the slave's ready registers ANDed with that flag,
-so they also fall within the ``axi_clk`` cycle in which ``rst_n`` arrives.
-The flag is a flop of its own in ``top_csr``, next to the ready logic.
+``rst_n`` is registered at its pin (``pin_rst_n`` in ``msm_top``), then
+passes a hub register in ``top_bcast`` and a column register in each
+``top_col`` before it reaches the tiles, which register it once more. The
+port takes only the wire to the pin register out of its 400 ps budget, and
+the pin register has a full cycle to reach the hub, the collector's output
+stage and the AXI ready flag across the block. The clean rebuild's top
+missed setup by 18.4 ps at SS from ``rst_n`` straight into the collector's
+output clock gate (run ``signoff-top-4``), which the pin register removes.
 
-The path from the flag to the AXI ready outputs starts at the ``clk`` edge in
-the middle of an ``axi_clk`` cycle and must reach the port 889 ps before the
-next ``axi_clk`` edge, so it has no time at all and fails by the flop's
-delay and the gate after it (about -280 ps at synthesis). This is a real
-violation, not a false path: a master that sees the late fall may take a
-transfer that the slave refuses. It follows from the interface's rule that
-the ready outputs are low at the first ``axi_clk`` edge after ``rst_n`` is
-sampled low at any ``clk`` edge. Closing it needs that rule relaxed to the
-``axi_clk`` edge after ``rst_n`` is sampled low at an ``axi_clk`` edge, with
-the slave taking the write of that edge after the reset.
+The hub units run from the hub register. ``fill_ready``, ``res_valid`` and
+the flag that opens the AXI ready outputs take the pin register, so they are
+low from the cycle after the second edge at which ``rst_n`` is low, one cycle
+before the hub units enter reset. At release they follow the hub, so no port
+accepts a transfer while the logic behind it is in reset. The AXI ready
+outputs are the slave's ready registers ANDed with that flag, which is an
+``axi_clk`` flop of its own in ``top_csr``, next to the ready logic.
 
 Every flop of the top except the pass-through stages, the reset, stall and
 enable repeaters and a few control bits sits behind an ``msm_icg``. Every

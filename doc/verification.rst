@@ -118,10 +118,11 @@ These run in every test, from the first cycles of the power-on reset.
        in order, readout beats in exact order, barriers respected, nothing
        extra
    * - Core reset
-     - ``fill_ready`` and ``res_valid`` are low in every cycle after an edge
-       that sampled ``rst_n`` low, and ``s_axi_awready``, ``s_axi_wready``
-       and ``s_axi_arready`` are low at every ``axi_clk`` edge in such a
-       cycle
+     - ``fill_ready`` and ``res_valid`` are low in every cycle after a
+       ``clk`` edge at which the pin register (``rst_n`` of the edge
+       before) is low, and ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` are low at every ``axi_clk`` edge that ends an
+       ``axi_clk`` cycle which started with the pin register low
    * - AXI reset
      - every ready and valid output of the slave is low in an ``axi_clk``
        cycle after an edge that sampled ``s_axi_aresetn`` low
@@ -273,9 +274,10 @@ Rules taken where the interface leaves a choice
    * - Question
      - Rule in the bench
    * - Which cycles "while ``rst_n`` is low" covers, for a synchronous reset
-     - The cycles after a ``clk`` edge that sampled ``rst_n`` low. A transfer
-       at the very edge where the reset is first sampled is taken as lost
-       and is not judged.
+     - The cycles after a ``clk`` edge at which the pin register is low,
+       that is one cycle after the edges that sample ``rst_n`` low. A
+       transfer at the edge where the pin register first falls is taken as
+       lost and is not judged.
    * - AXI ready outputs during core reset, which live on ``axi_clk``
      - Judged only where a handshake could happen, at ``axi_clk`` edges.
    * - Writes accepted just before ``rst_n`` is asserted

@@ -48,6 +48,7 @@ module msm_top #(
   localparam int WEST_COLUMNS = NUM_TILES / 4;
 
   // Resets
+  logic                        pin_rst_n;
   logic                        hub_rst_n;
 
   // Registers
@@ -202,11 +203,19 @@ module msm_top #(
   // Scan chains are stitched after synthesis.
   assign scan_out = 16'd0;
 
+  // Core reset at its pin
+  // rst_n is registered beside its pin, so that its input budget covers only the wire to this
+  // flop. The hub register, the ready flags and the collector's output stage take it from here
+  // with a full cycle to cross the block.
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+  end
+
   top_bcast #(
     .NUM_TILES (NUM_TILES)
   ) u_bcast (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (pin_rst_n),
     .hub_rst_n       (hub_rst_n),
     .bc_valid        (bc_valid),
     .bc_cmd          (bc_cmd),
@@ -229,7 +238,7 @@ module msm_top #(
     .clk               (clk),
     .axi_clk           (axi_clk),
     .rst_n             (hub_rst_n),
-    .port_rst_n        (rst_n),
+    .port_rst_n        (pin_rst_n),
     .s_axi_aresetn     (s_axi_aresetn),
     .scan_en           (scan_en),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -270,7 +279,7 @@ module msm_top #(
   top_fill u_fill (
     .clk             (clk),
     .rst_n           (hub_rst_n),
-    .ready_ok        (rst_n),
+    .ready_ok        (pin_rst_n),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -441,7 +450,7 @@ module msm_top #(
   ) u_collect (
     .clk                  (clk),
     .rst_n                (hub_rst_n),
-    .port_rst_n           (rst_n),
+    .port_rst_n           (pin_rst_n),
     .scan_en              (scan_en),
     .link_valid           (link_valid),
     .link_grid            (link_grid),

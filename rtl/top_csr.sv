@@ -132,10 +132,10 @@ module top_csr #(
     end
   end
 
-  // The flag that opens the ready outputs samples rst_n at the port on
-  // axi_clk, so the readies leave from axi_clk flops and keep their output
-  // budget. A clk flop here would launch in the middle of an axi_clk cycle
-  // and leave the readies no time against it.
+  // The flag that opens the ready outputs samples the core reset's pin
+  // register on axi_clk, so the readies leave from axi_clk flops and keep
+  // their output budget. A clk flop here would launch in the middle of an
+  // axi_clk cycle and leave the readies no time against it.
   always_ff @(posedge axi_clk) begin
     core_ok <= port_rst_n;
   end
@@ -178,8 +178,8 @@ module top_csr #(
     write_strobe <= s_axi_wstrb;
   end
 
-  // The ready outputs fall after the first axi_clk edge at which rst_n is
-  // sampled low, and rise again one axi_clk cycle after it is sampled high.
+  // The ready outputs fall after the first axi_clk edge at which the pin
+  // register is low, and rise again one axi_clk cycle after it is high.
   assign s_axi_awready = write_ready & core_ok;
   assign s_axi_wready = write_ready & core_ok;
   assign s_axi_bresp = 2'b00;
