@@ -238,7 +238,10 @@ proc build_pass_clock_branch {clock pin_pairs} {
     lassign [pass_clock_means $clock $all_pins] mean branch_means
     set gap [expr {$mean - [dict get $branch_means all]}]
     puts [format "pass branch, tap round %d: registers %+.1f ps from the mean %.1f ps" $round [expr {-$gap}] $mean]
-    set count [expr {int(round($gap / 22.0))}]
+    # The count rounds down: the branch's buffers gain on the tree from SS to FF, and two buffers
+    # for a gap of 33.5 ps left the registers +11.4 ps late at SS but +32.3 ps at FF after routing
+    # (eco-top-3), over the 30 ps that port registers may stand from the mean.
+    set count [expr {int(floor($gap / 22.0))}]
     if {$count <= 0} break
     pass_clock_delay $splitter $count
   }
