@@ -31,11 +31,14 @@ def read_limits(path):
 
 
 def interpolate_load(loads, slews, limit):
-    """Load at which a transition table first reaches the limit, by linear interpolation."""
+    """Load at which a transition table reaches the limit, linear between its points and beyond
+    its last two."""
     if slews[0] >= limit:
         return loads[0]
     for (load_a, slew_a), (load_b, slew_b) in zip(zip(loads, slews), zip(loads[1:], slews[1:])):
-        if slew_b >= limit:
+        if slew_b >= limit or load_b == loads[-1]:
+            if slew_b <= slew_a:
+                return None
             return load_a + (load_b - load_a) * (limit - slew_a) / (slew_b - slew_a)
     return None
 
@@ -123,7 +126,7 @@ def main():
             worst = [max(rise, fall) for rise, fall in zip(transitions["rise"], transitions["fall"])]
             load = interpolate_load(loads, worst, args.output_slew_limit)
             if load is None:
-                fail(f"pin {pin}: transition stays under the limit over the whole table")
+                fail(f"pin {pin}: transition does not rise with the load")
             indent = out[pin_line + 1][: len(out[pin_line + 1]) - len(out[pin_line + 1].lstrip())]
             out.insert(pin_line + 2, f"{indent}max_capacitance : {load:.3f};")
             transitions = {}
