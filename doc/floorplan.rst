@@ -48,10 +48,16 @@ the width of the hub is set by the SRAMs.
 The synthesized figures are larger than the plan's. Each tile has 5,761 um2 of
 placed cells and an outline of 84.24 x 117.72 um, and the top's own cells take
 9,284 um2 after the scan swap, where the plan had 2,550. With the SRAMs that is
-86,640 um2, which fills 52% of a 166,600 um2 core. The floorplan script
-measures these areas (the tile's from its placed database) and makes the spine
-taller than its track count until the core reaches that size, so the extra
-height goes where the top's cells sit.
+86,640 um2, which fills 52% of a 166,600 um2 core. The spine was made taller
+than its track count until the core reached that size, so the extra height
+goes where the top's cells sit. That sizing set the outline of 589.248 x
+286.200 um declared at RTL freeze, which the floorplan script now places as
+given: the spine takes the height that the tiles and the pass channel leave
+(36.18 um), and the script stops if that is under the spine's track count, if
+the columns need another width, or if the starting utilization of both levels'
+cells and the SRAMs (51.86% on the pin-register netlist) falls outside 52 +- 1%.
+Sizing the spine from the cells each time had let a later netlist, 72 um2
+smaller, come out one row pair lower (285.660 um, run ``clean-4``).
 
 .. list-table::
    :header-rows: 1
