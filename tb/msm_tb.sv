@@ -1877,6 +1877,99 @@ module msm_tb;
     $display("FIGURE quarterload_end_ns %0.3f", case_last_ns);
   endtask
 
+  // Steady grid rate. Two passes of one kind along one axis differ only in their number of lines, and the
+  // difference of their times leaves out the setup, the drain and the readout. Each time runs from the
+  // descriptor's header to the first beat of a readout of the pass's last two words, which starts only once
+  // every word is written back.
+  task automatic timed_grid_pass(input int op, input int axis, input int size [3], output longint cycles);
+    int out_size [3];
+    int out_words;
+    string where;
+
+    for (int a = 0; a < 3; a++) out_size[a] = size[a];
+    out_size[axis] = (op == 0) ? size[axis] / 2 : size[axis] * 2;
+    out_words = out_size[0] / 2 * out_size[1] * out_size[2];
+    where = $sformatf("the rate pass op %0d axis %0d of %0d x %0d x %0d", op, axis, size[0], size[1], size[2]);
+    grid_pass_copy(op, axis, 0, 1024, size);
+
+    built_beats = 0;
+    built_lines = 0;
+    push_beat(fill_header(2, 0, 8));
+    push_beat(grid_descriptor(op, axis, 0, 1024, size));
+    push_beat('0);
+    push_beat(readout_descriptor(1024 + out_words - 2, 2));
+    push_beat('0);
+    push_readout(1024 + out_words - 2, 2);
+    push_line(LINE_END, '0);
+    run_built_phase(where, built_beats, built_lines - 1);
+    cycles = phase_last_result - phase_first_fill;
+
+    // The whole result, untimed
+    built_beats = 0;
+    built_lines = 0;
+    push_beat(fill_header(2, 0, 4));
+    push_beat(readout_descriptor(1024, out_words));
+    push_beat('0);
+    push_readout(1024, out_words);
+    push_line(LINE_END, '0);
+    run_built_phase({where, ", readout"}, built_beats, built_lines - 1);
+  endtask
+
+  task automatic run_grid_rate();
+    string kind_name [2];
+    string axis_name [3];
+    int line_words;
+    int short_size [3];
+    int long_size [3];
+    int short_words;
+    int long_words;
+    longint short_cycles;
+    longint long_cycles;
+    real rate;
+
+    kind_name = '{"restriction", "prolongation"};
+    axis_name = '{"x", "y", "z"};
+    write_register(ADDR_CTRL, 1, next_phase());
+
+    // Random points in all 2,048 words, checked by a short readout
+    for (int i = 0; i < 4096; i++) begin
+      grid_copy[i] = random_word();
+      if (random_range(0, 3) != 0) grid_copy[i] = 32'(signed'(grid_copy[i]) >>> random_range(8, 24));
+    end
+    built_beats = 0;
+    built_lines = 0;
+    push_beat(fill_header(1, 0, 2048));
+    for (int w = 0; w < 2048; w += 2) push_beat({grid_copy[2*w + 3], grid_copy[2*w + 2], grid_copy[2*w + 1], grid_copy[2*w]});
+    push_beat(fill_header(2, 0, 4));
+    push_beat(readout_descriptor(0, 2));
+    push_beat('0);
+    push_readout(0, 2);
+    push_line(LINE_END, '0);
+    run_built_phase("the rate test's grid fill", built_beats, built_lines - 1);
+
+    // Lines of 16 words read for restriction and 8 for prolongation, 16 and then 64 lines
+    for (int op = 0; op < 2; op++) begin
+      line_words = (op == 0) ? 16 : 8;
+      for (int axis = 0; axis < 3; axis++) begin
+        short_size = '{32, 4, 4};
+        short_size[axis] = (axis == 0) ? 2 * line_words : line_words;
+        if (axis == 0) short_size[1] = 16;
+        short_size[(axis == 2) ? 1 : 2] = 1;
+        long_size = short_size;
+        long_size[(axis == 2) ? 1 : 2] = 4;
+        short_words = short_size[0] / 2 * short_size[1] * short_size[2];
+        long_words = long_size[0] / 2 * long_size[1] * long_size[2];
+        timed_grid_pass(op, axis, short_size, short_cycles);
+        timed_grid_pass(op, axis, long_size, long_cycles);
+        rate = real'(long_words - short_words) / real'(long_cycles - short_cycles);
+        $display("grid rate: %s along %s, %0d input words in %0d cycles and %0d in %0d, %0.3f words a cycle between them",
+                 kind_name[op], axis_name[axis], short_words, short_cycles, long_words, long_cycles, rate);
+        $display("RATE grid_%s_%s_words_per_cycle %0.3f", kind_name[op], axis_name[axis], rate);
+      end
+    end
+    $display("grid rate passes: bit-exact");
+  endtask
+
   // Watchdog
   initial begin
     repeat (RUN_LIMIT) @(posedge clk);
@@ -1917,6 +2010,7 @@ module msm_tb;
       "empty": run_empty();
       "idle": run_idle();
       "quarterload": run_quarterload();
+      "gridrate": run_grid_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
