@@ -288,6 +288,51 @@ than with that scheme (the 384-word transfer of its third phase 605 instead
 of 494). The specification bounds the reads by the bank ports and sets no
 lower rate, and the stated read rates remain the pacing limits.
 
+Measured read rates
+~~~~~~~~~~~~~~~~~~~
+
+The bench's ``test=gridrate``, which is not one of the sign-off runs, times
+two passes of each kind along each axis on all twelve tiles. The two differ
+only in their number of lines (16 and 64 lines of 16 words read for
+restriction, of 8 words for prolongation), and each is timed from its
+descriptor to the first beat of a readout that starts only after the last
+write-back. The difference in input words over the difference in cycles is
+the steady rate, with setup, drain and readout left out. In ``grid-rate-1``
+on the RTL of ``2d8f0f5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Along y and z (words a cycle)
+     - Along x (words a cycle)
+     - Specification
+   * - restriction
+     - 2.87
+     - 0.94
+     - 5.33
+   * - prolongation
+     - 1.38
+     - 0.76
+     - 2.67
+
+Counters bound to the engine in the same run (``tb/top/grid_rate.sh``) show
+where the cycles go. The engine reads one group of four ranks a cycle, so
+restriction can never pass four reads a cycle. In the long restriction along
+y it reads a full group in 239 of its 362 read cycles. A group is taken in
+rank order, and when its first waiting entry needs a bank that a write-back
+holds (62 times) or a rank whose next line is not loaded yet (31 times, at
+the ends of rounds), the cycle reads only the entries before it, often none.
+In the long prolongation along y the collector raises the stall in 116 of
+361 read cycles. A tile sends the two words of each input word in
+consecutive cycles, but its column queue is pulled at most every other
+cycle, so the count often reaches the threshold of three and the stall
+stops every read. Along x, where the lines of 16 and 8 words lie a multiple
+of eight words apart, word k of every line of a group is in the same bank,
+and the engine reads one word a cycle. Reads and write-backs together come to
+4.2 bank accesses a cycle in restriction and 4.1 in prolongation, about half
+of the eight that the specification's table assumes.
+
 Bank priorities
 ~~~~~~~~~~~~~~~
 

@@ -257,6 +257,14 @@ beat taken to the last result beat, summed over its phases.
        pass-through bus; prints ``FIGURE pairs_per_cycle`` with no bound
      - quarter-load power, S4
 
+One more test, ``test=gridrate``, is not a plusargs entry of ``design.json``
+and runs by ``tb/top/run.sh gridrate``. It measures the steady grid read rate
+on the bench's own passes, bit-exact, and prints each rate on a line
+beginning with ``RATE``, which the sign-off command does not read. A
+``FIGURE`` line would become a figure of the sign-off record, and the record
+check's item ``listed`` counts every figure that ``runs/signoff.csv`` does not
+hold.
+
 The idle window is shorter than the workload because idle power is a steady
 average over any window, and all runs together must stay under 40 s of
 simulation. Each reset is held at its minimum length: 8 ``clk`` cycles for ``rst_n`` and
@@ -394,7 +402,10 @@ keep to.
 The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over whole passes
 and their waits, so they bound the pass rate from below, but the gap is too
-large to be latency alone.
+large to be latency alone. The steady rates of long passes come from
+``test=gridrate`` (run ``grid-rate-1``): 2.87 input words a cycle in
+restriction and 1.38 in prolongation along y and z, 0.94 and 0.76 along x.
+*Fussen-MSM top*, section "Measured read rates", gives the causes.
 
 Coverage
 ~~~~~~~~
