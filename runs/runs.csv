@@ -86,3 +86,4 @@ checks-own-6,2d8f0f5,"scan shift, reset, utilization, SLVT, gated flops, flat ti
 clean-4,2d8f0f5,make signoff from a clean clone at 839b52a: both levels to GDS and views; both sign-off runs and the own checks,62275,,,-47.3,-78.0,-1.1,0,0,,,25.0,clean-4.rst
 tile-survivors-1,2d8f0f5,tile testbench on the top's five mutant survivors written into the tile RTL (5 of 5 caught),,,,,,,,,,,,tile-survivors-1.rst
 grid-rate-1,2d8f0f5,"bench test=gridrate on the RTL: steady grid read rate 2.87 (restriction) and 1.38 (prolongation) words a cycle along y and z, 0.94 and 0.76 along x; read-phase counters of the grid engine",,,,,,,,,,9,0.06,grid-rate-1.rst
+cell-count-1,2d8f0f5,"placed cells of clean-4 by class and unit from both final netlists and DEF (scripts/cell_breakdown.py): tile 41372, top 62275, 558739 over both levels",558739,,,,,,,,,18,,cell-count-1.rst
