@@ -323,11 +323,12 @@ y it reads a full group in 239 of its 362 read cycles. A group is taken in
 rank order, and when its first waiting entry needs a bank that a write-back
 holds (62 times) or a rank whose next line is not loaded yet (31 times, at
 the ends of rounds), the cycle reads only the entries before it, often none.
-In the long prolongation along y the collector raises the stall in 116 of
-361 read cycles. A tile sends the two words of each input word in
-consecutive cycles, but its column queue is pulled at most every other
-cycle, so the count often reaches the threshold of three and the stall
-stops every read. Along x, where the lines of 16 and 8 words lie a multiple
+In the long prolongation along y, which writes back two words for each
+read, write-backs hold the first waiting bank of 162 of the 361 groups, and
+the collector raises the stall in 116 of the read cycles. A tile sends the
+two words of each input word in consecutive cycles, but its column queue is
+pulled at most every other cycle, so the count often reaches the threshold
+of three and the stall stops every read. Along x, where the lines of 16 and 8 words lie a multiple
 of eight words apart, word k of every line of a group is in the same bank,
 and the engine reads one word a cycle. Reads and write-backs together come to
 4.2 bank accesses a cycle in restriction and 4.1 in prolongation, about half

@@ -42,11 +42,20 @@ figure would stand in the record check as one that ``runs/signoff.csv`` does
 not list, so the rates are kept out of it. The test is not in
 ``design.json`` and does not run in sign-off.
 
-To see where the cycles go, ``tb/top/grid_rate.sh`` builds the same bench
-with ``tb/top/grid_probe.sv`` bound in, which counts the engine's read cycles,
-reads, write-backs and stalls, and for every group that the engine prepares
-the reason why its first waiting entry is not taken. The rates are the same
-as above. The long passes along y (along z the lines are identical)::
+The sign-off command's own design and bench checks on the changed bench
+(``signoff run -j 3 signoff/msm_top.toml --only design,bench``) pass, with
+every bench figure as in ``runs/signoff.csv``::
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 600 s
+    figures: bench_pairs_per_cycle=10.956 bench_mean_home_group=44.17 bench_cycles=29276 ...
+
+To see where the cycles go, ``THREADS=3 tb/top/grid_rate.sh`` (9 min 40 s)
+builds the same bench with ``tb/top/grid_probe.sv`` bound in, which counts the
+engine's read cycles, reads, write-backs and stalls, and for every group that
+the engine prepares the reason why its first waiting entry is not taken. The
+rates are the same as above. The long passes along y (along z the lines are
+identical)::
 
     probe: read phase 3: 362 cycles, 1024 reads (2.829 a cycle), 496 write-backs (1.370 a cycle)
     probe: read phase 3: stalled 0 cycles, no group 16; reads a cycle 0:55 1:36 2:16 3:0 4:239
@@ -114,7 +123,9 @@ and, along x, the bank of each word.
   ``rtl/top_grid.sv`` line 605). A tile is pulled at most every other cycle
   (``pullable``, ``rtl/top_collect.sv`` line 246), while in prolongation it
   sends the two words of each input word in consecutive cycles. The stall
-  held 116 of the 361 read cycles of the long prolongation.
+  held 116 of the 361 read cycles of the long prolongation, and with two
+  write-backs for each read, write-backs held the first waiting bank of 162
+  of its groups.
 * Bank clash along x. Grid word w is in bank w mod 8, so with lines of 16
   or 8 words the four entries of a group all want the same bank in every
   row, and the clash rule (lines 681 to 688) lets one through a cycle. Lines
