@@ -260,7 +260,8 @@ beat taken to the last result beat, summed over its phases.
 One more test, ``test=gridrate``, is not a plusargs entry of ``design.json``
 and runs by ``tb/top/run.sh gridrate``. It measures the steady grid read rate
 on the bench's own passes, bit-exact, and prints each rate on a line
-beginning with ``RATE``, which the sign-off command does not read. A
+beginning with ``RATE``, which the sign-off command does not take as a
+figure. A
 ``FIGURE`` line would become a figure of the sign-off record, and the record
 check's item ``listed`` counts every figure that ``runs/signoff.csv`` does not
 hold.

@@ -37,9 +37,10 @@ steady rate is the difference in words over the difference in cycles.
     gridrate: pass
 
 Each rate is also printed as ``RATE grid_<kind>_<axis>_words_per_cycle``.
-The sign-off command reads only lines that begin with ``FIGURE``, and a new
-figure would stand in the record check as one that ``runs/signoff.csv`` does
-not list, so the rates are kept out of it. The test is not in
+The sign-off command turns only lines that begin with ``FIGURE`` into
+figures (``signoff help function``), and a new figure would stand in the
+record check's item ``listed`` as one that ``runs/signoff.csv`` does not
+hold, so the rates are kept out of the record. The test is not in
 ``design.json`` and does not run in sign-off.
 
 The sign-off command's own design and bench checks on the changed bench
