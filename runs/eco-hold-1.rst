@@ -1,5 +1,5 @@
 eco-hold-1: hold cells inserted on the routed top, with an incremental route
-==========================================================================
+============================================================================
 
 The ECO's hold step swaps cells within their footprint only, so the last hold
 miss of ``eco-top-3`` (-1.1 ps at FF on ``u_csr.pairs_high_held[31]``, whose

@@ -88,13 +88,21 @@ report_stage_timing constraints/$level.func.sdc $out groute_before_repair
 # Repair on the routes
 # Slew and capacitance with the scan enable free: held, it is a constant whose net goes unrepaired,
 # and the sequencer's scan-enable pins then read 366 ps against the 320 ps limit in both sign-off
-# modes (signoff-top-2). The slew margin (20%) covers the step from these estimates to the
-# extraction, which that net took by 15%. Setup and hold with the scan enable held, as after the
-# tree. Hold endpoints that repair leaves under the margin (RSZ-0064) get delay cells of their own.
-# Legalization searches further than its default, since cells beside the macros can lie far from
-# a free site.
-set route_setup_margin 5
-set hold_margin 10
+# modes (signoff-top-2). Setup and hold with the scan enable held, as after the tree. Hold endpoints
+# that repair leaves under the margin (RSZ-0064) get delay cells of their own. Legalization
+# searches further than its default, since cells beside the macros can lie far from a free site.
+#
+# The margins come from the step between these estimates and the extracted layout of the clean
+# rebuild (est-extract-1, every net and endpoint of groute-top-10 against eco-top-3). Long nets in
+# the M6 and M7 buses read up to 1.56 times their estimated slew, since the extraction finds 22%
+# and 36% more capacitance a micron there, so the slew margin is 35% (1 - 1/1.556); 20% had left
+# tile_enable[1] at 335 ps. Endpoints near zero lost up to 44 ps of setup by routing (1 in 100)
+# and the Vt swaps won back about 20 ps. D pins lost up to 22 ps of hold (1 in 1,000, and every
+# u_csr.pairs_high_held bit by 21 to 22 ps through the clock branches), scan inputs up to 12 ps.
+set route_setup_margin 15
+set hold_margin 15
+set d_pin_hold_margin 25
+set slew_margin 35
 # The clock gates are held (dont_touch) since the tree, and repair_design stops with RSZ-3006 when
 # a scan-enable net that it has to buffer has a gate's SE pin among its loads (the sequencer's
 # enable net in clean-2). The gates are released for the slew repairs alone; nothing else about
@@ -108,7 +116,7 @@ proc repair_slew_with_gates_free {sdc} {
     }
   }
   read_functional_constraints $sdc 1
-  repair_design -slew_margin 20
+  repair_design -slew_margin $::slew_margin
   read_functional_constraints $sdc 0
   foreach inst $gates {
     $inst setDoNotTouch 1
@@ -123,7 +131,7 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percen
 set trim_cells [concat $hold_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}]
 puts "hold trim: [trim_hold_cells $before_hold $route_setup_margin $hold_margin $trim_cells] cells resized"
-puts "hold pads: [pad_hold_endpoints $hold_margin $hold_cells 4] delay cells at hold endpoints"
+puts "hold pads: [pad_hold_endpoints $d_pin_hold_margin $hold_cells 4 {} 20] delay cells at D-pin hold endpoints"
 # Paths between clk and axi_clk and paths from input ports lost up to 24 ps of hold from these
 # estimates to the routed layout (rst_n into u_csr.core_ok: +7.0 ps here, -16.7 ps at SS after
 # routing; the register block's read data into the axi_clk flops: down to -6.3 ps; droute-top-3),
@@ -149,6 +157,19 @@ detailed_placement -max_displacement {1000 400}
 file delete -force $out/congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
 check_overflow $out/congestion_repair.rpt "after repair"
+estimate_parasitics -global_routing
+
+# Slew on the final routes
+# The pass inputs' spread, the legalization and the new routes moved the estimates again, and the
+# database of groute-top-10 held 10 pins over 320 ps on its own estimate (est-extract-1), so the
+# slew repair runs once more on the routes that detailed routing will follow.
+global_route -start_incremental
+repair_slew_with_gates_free constraints/$level.func.sdc
+global_connect
+detailed_placement -max_displacement {1000 400}
+file delete -force $out/congestion_slew.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_slew.rpt
+check_overflow $out/congestion_slew.rpt "after the last slew repair"
 estimate_parasitics -global_routing
 
 # Reports
