@@ -347,30 +347,64 @@ ci-flow: $(TILE)/gplace.odb
 	$(MAKE) checks-tile CHECK_TILE=$(TILE)/gplace.odb
 	$(MAKE) early-tile EARLY_TILE=$(TILE)/gplace.odb
 
-# Each step runs even when one before it failed, and the last line counts them.
-CI_STEPS = \
-	"python3 model/test_model.py" \
-	"$(MAKE) cases-check" \
-	"$(SIGNOFF) signoff/msm_tile.toml --only lock,design,bench --out build/ci/msm_tile" \
-	"$(SIGNOFF) signoff/msm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/msm_top" \
-	"$(MAKE) ci-flow" \
-	"$(MAKE) synth-top" \
-	"$(MAKE) early-top EARLY_TOP=$(TOP)/synth.v"
+# The steps run side by side in four lanes of pinned thread counts, 15 threads in all, and each
+# lane runs its steps in order. A step runs even when one before it failed, and a step that needs
+# another's output waits until that one has ended. Each step keeps its log in build/ci, and the
+# last line counts the steps.
+CI := build/ci
+CI_STEPS := model cases-check bench-tile bench-top synth-tile ci-flow synth-top early-top
+ci.model = python3 model/test_model.py
+ci.cases-check = $(MAKE) cases-check
+ci.bench-tile = signoff run -j 2 signoff/msm_tile.toml --only lock,design,bench --out $(CI)/msm_tile
+ci.bench-top = signoff run -j 10 signoff/msm_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/msm_top
+ci.synth-tile = $(MAKE) synth-tile THREADS=1
+ci.ci-flow = $(MAKE) ci-flow THREADS=2
+ci.synth-top = $(MAKE) synth-top THREADS=1
+ci.early-top = $(MAKE) early-top THREADS=1 EARLY_TOP=$(TOP)/synth.v
 
+# $(call ci_step,STEP) runs the step into its log and writes its exit code and seconds to STEP.status.
+ci_step = echo "ci: $(1): $(ci.$(1))"; start=$$SECONDS; \
+	{ echo "$$ $(ci.$(1))"; $(ci.$(1)); } > $(CI)/$(1).log 2>&1; \
+	code=$$?; echo "$$code $$((SECONDS - start))" > $(CI)/$(1).status; echo "ci: $(1): exit $$code"
+ci_after = until [ -f $(CI)/$(1).status ]; do sleep 5; done
+
+# Lanes: the top's bench, coverage and mutants on 10 threads, the tile's bench on 2, the tile's
+# flow on 2, and the top's synthesis and early sign-off on 1
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI); mkdir -p $(CI); \
+	{ $(call ci_step,bench-top); } & \
+	{ $(call ci_step,model); $(call ci_step,cases-check); $(call ci_step,bench-tile); } & \
+	{ $(call ci_step,synth-tile); $(call ci_step,ci-flow); } & \
+	{ $(call ci_after,synth-tile); $(call ci_step,synth-top); $(call ci_step,early-top); } & \
+	wait; \
+	passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: failed: $$step"; fi; \
+		code=none; seconds=-; \
+		[ -f $(CI)/$$step.status ] && read code seconds < $(CI)/$$step.status; \
+		if [ "$$code" = 0 ]; then \
+			echo "==== ci: $$step passed in $$seconds s"; \
+			cat $(CI)/$$step.log; \
+			passed=$$((passed + 1)); result=passed; \
+		else \
+			echo "==== ci: $$step failed (exit $$code, $$seconds s), the end of $(CI)/$$step.log:"; \
+			tail -n 40 $(CI)/$$step.log || echo "ci: $$step wrote no log"; \
+			failed=$$((failed + 1)); result=failed; \
+		fi; \
+		summary="$$summary$$(printf 'ci: %-12s %-7s %5s s' $$step $$result $$seconds)\n"; \
 	done; \
+	printf "$$summary"; \
+	echo "ci: wall time $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The committed cases must equal what the generator writes now.
+# The committed cases must equal what the generator writes now. The cases are written into
+# build/ci, because the benches of the other steps read tests/cases at the same time.
 cases-check:
-	mkdir -p build
-	python3 model/make_cases.py > build/make_cases.log
-	python3 tb/tile/make_vectors.py tests/cases/tile
+	rm -rf $(CI)/cases
+	mkdir -p $(CI)/cases
+	python3 model/make_cases.py --out $(CI)/cases > $(CI)/make_cases.log
+	python3 tb/tile/make_vectors.py $(CI)/cases/tile
+	diff -r tests/cases $(CI)/cases
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
