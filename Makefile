@@ -351,16 +351,19 @@ ci-flow: $(TILE)/gplace.odb
 # lane runs its steps in order. A step runs even when one before it failed, and a step that needs
 # another's output waits until that one has ended. Each step keeps its log in build/ci, and the
 # last line counts the steps.
+# The top's mutants check sets the wall time, and most of it is bench builds on a single thread,
+# so every other step runs at a lower priority and leaves those builds their cores.
 CI := build/ci
 CI_STEPS := model cases-check bench-tile bench-top synth-tile ci-flow synth-top early-top
-ci.model = python3 model/test_model.py
-ci.cases-check = $(MAKE) cases-check
-ci.bench-tile = signoff run -j 2 signoff/msm_tile.toml --only lock,design,bench --out $(CI)/msm_tile
-ci.bench-top = signoff run -j 10 signoff/msm_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/msm_top
-ci.synth-tile = $(MAKE) synth-tile THREADS=1
-ci.ci-flow = $(MAKE) ci-flow THREADS=2
-ci.synth-top = $(MAKE) synth-top THREADS=1
-ci.early-top = $(MAKE) early-top THREADS=1 EARLY_TOP=$(TOP)/synth.v
+ci_beside := nice -n 5
+ci.model = $(ci_beside) python3 model/test_model.py
+ci.cases-check = $(ci_beside) $(MAKE) cases-check
+ci.bench-tile = $(ci_beside) signoff run -j 2 signoff/msm_tile.toml --only lock,design,bench --out $(CI)/msm_tile
+ci.bench-top = signoff run -j 11 signoff/msm_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/msm_top
+ci.synth-tile = $(ci_beside) $(MAKE) synth-tile THREADS=1
+ci.ci-flow = $(ci_beside) $(MAKE) ci-flow THREADS=1
+ci.synth-top = $(ci_beside) $(MAKE) synth-top THREADS=1
+ci.early-top = $(ci_beside) $(MAKE) early-top THREADS=1 EARLY_TOP=$(TOP)/synth.v
 
 # $(call ci_step,STEP) runs the step into its log and writes its exit code and seconds to STEP.status.
 ci_step = echo "ci: $(1): $(ci.$(1))"; start=$$SECONDS; \
@@ -368,8 +371,8 @@ ci_step = echo "ci: $(1): $(ci.$(1))"; start=$$SECONDS; \
 	code=$$?; echo "$$code $$((SECONDS - start))" > $(CI)/$(1).status; echo "ci: $(1): exit $$code"
 ci_after = until [ -f $(CI)/$(1).status ]; do sleep 5; done
 
-# Lanes: the top's bench, coverage and mutants on 10 threads, the tile's bench on 2, the tile's
-# flow on 2, and the top's synthesis and early sign-off on 1
+# Lanes: the top's bench, coverage and mutants on 11 threads, the tile's bench on 2, the tile's
+# flow on 1, and the top's synthesis and early sign-off on 1
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); \
 	{ $(call ci_step,bench-top); } & \
