@@ -340,6 +340,26 @@ signoff:
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
+# Hand-off
+# GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of each level, taken from its final layout
+# into build/handoff/LEVEL with a manifest of SHA-256 sums. It runs no flow stage, so it runs after
+# make signoff. The views' stamps are checked against these routed inputs of abstract-tile and
+# views-top, which must follow those rules.
+.PHONY: handoff
+HANDOFF := build/handoff
+handoff_tile_inputs = $(TILE)/final.odb $(TILE)/final.gds $(TILE)/msm_tile.spef $(tile_base) flow/common/cts.tcl \
+	flow/common/final.tcl flow/msm_tile/abstract.tcl constraints/msm_tile.func.sdc
+handoff_top_inputs = $(TOP)/final.odb $(TOP)/final.gds $(TOP)/msm_top.spef $(common) flow/common/cts.tcl \
+	flow/common/final.tcl flow/msm_top/config.tcl flow/msm_top/abstract.tcl constraints/msm_top.func.sdc
+
+handoff:
+	@failed=0; \
+	python3 scripts/handoff.py msm_tile --out $(HANDOFF)/msm_tile --threads $(THREADS) \
+		--stamp $(TILE)/msm_tile.lef.stamp --stamp-inputs $(handoff_tile_inputs) || failed=$$((failed + 1)); \
+	python3 scripts/handoff.py msm_top --out $(HANDOFF)/msm_top --threads $(THREADS) \
+		--stamp $(TOP)/msm_top.lef.stamp --stamp-inputs $(handoff_top_inputs) || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
 # Continuous integration
 # The tile runs through global placement and scan stitching, then the flow's settings and the
 # early sign-off are checked on that database.
