@@ -84,10 +84,10 @@ proc pin_slack {name kind} {
 # earlier round to the next of cells, for up to rounds rounds. A path's cell goes in front of the
 # input pin on it with the most setup slack, nearest the endpoint among equals: where the short
 # path that fails hold and the long path that sets up share the endpoint but not the branch, the
-# delay lands on the short branch alone. Endpoints other than D pins are left alone; with a filter, the paths for which the command filter, given the path,
-# returns 0. With a setup floor (ps), a cell put in or made slower is taken back where the setup
+# delay lands on the short branch alone. Endpoints on other pins than end_pins (D by default) are
+# left alone, and with a filter the paths for which the command filter, given the path, returns 0. With a setup floor (ps), a cell put in or made slower is taken back where the setup
 # slack at its pin falls below it. Returns the number of cells placed.
-proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""}} {
+proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""} {end_pins {D}}} {
     set block [ord::get_db_block]
     set pads [dict create]
     set stopped [dict create]
@@ -103,7 +103,7 @@ proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""}} {
         set todo {}
         foreach path $paths {
             set end [get_property $path endpoint]
-            if {[get_property $end is_port] || [get_property $end lib_pin_name] ni {D}} {
+            if {[get_property $end is_port] || [get_property $end lib_pin_name] ni $end_pins} {
                 continue
             }
             if {$filter ne "" && ![{*}$filter $path]} {

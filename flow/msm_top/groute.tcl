@@ -144,6 +144,17 @@ proc crossing_or_port_path {path} {
     || [get_full_name $start_clock] ne [get_full_name $end_clock]}
 }
 puts "wide hold pads: [pad_hold_endpoints $wide_hold_margin $hold_cells 4 crossing_or_port_path 20] delay cells at crossing and input-port hold endpoints"
+# The tile's view gives each output one clock-to-output, its slowest, so the top reads hold from a
+# tile output later than the data leave: flat timing found the result registers' paths into the
+# column entry words 22.5 ps short at FF where the top's sign-off read +8.0 ps, and a tile's scan
+# output into the pass chain 20.7 ps short (flat-timing-1). Their D and scan endpoints are padded
+# to a margin wider by about that much.
+set tile_output_hold_margin 50
+proc tile_output_path {path} {
+  set start [get_property $path startpoint]
+  expr {![get_property $start is_port] && [get_property [get_cells -of_objects $start] ref_name] eq "msm_tile"}
+}
+puts "tile output pads: [pad_hold_endpoints $tile_output_hold_margin $hold_cells 4 tile_output_path 20 {D SI}] delay cells at hold endpoints fed from tile outputs"
 set_dont_use [get_lib_cells $hold_cells]
 # Slew again, since a delay cell that hold repair puts in can drive a long wire: hold24116 (an
 # HB cell) read 434.5 ps at SS into a tile-column register against the 320 ps limit
