@@ -249,6 +249,9 @@ RESET_TILE_FINAL ?= $(TILE)/final.v
 RESET_TOP_FINAL ?= $(TOP)/final.v
 FLAT_TILE ?= build/signoff/msm_tile/layout/final.v
 FLAT_TOP ?= build/signoff/msm_top/layout/final.v
+FLAT_TILE_SPEF ?= build/signoff/msm_tile/parasitics/%s.spef
+FLAT_TOP_SPEF ?= build/signoff/msm_top/parasitics/%s.spef
+FLAT_OUT ?= $(CHECKS)/flat-timing
 POWER := build/signoff-power
 
 $(CELL_MODELS): scripts/cell_models.tcl
@@ -268,8 +271,8 @@ reset-check: $(CELL_MODELS)
 		CELLS=$(CELL_MODELS) OUT=$(CHECKS)/reset scripts/reset_check.sh
 
 flat-timing:
-	env TOP_NETLIST=$(FLAT_TOP) TILE_NETLIST=$(FLAT_TILE) OUT=$(CHECKS)/flat-timing \
-		TOP_SPEF=build/signoff/msm_top/parasitics/%s.spef TILE_SPEF=build/signoff/msm_tile/parasitics/%s.spef \
+	env TOP_NETLIST=$(FLAT_TOP) TILE_NETLIST=$(FLAT_TILE) OUT=$(FLAT_OUT) \
+		TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) \
 		sta -no_init -exit scripts/flat_timing.tcl
 
 # The workload's power comes from each level's whole sign-off run, the idle and quarter-load

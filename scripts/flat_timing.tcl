@@ -153,14 +153,55 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 
 # Constraints
 # The tree is built in the final netlists, so clocks are propagated. A netlist from before the
-# tree is timed with ideal clocks (CLOCKS=ideal), which is a miss. Note that the port budgets
-# count from the mean clock arrival over the registers of both levels here.
+# tree is timed with ideal clocks (CLOCKS=ideal), which is a miss.
 if {[setting CLOCKS propagated] eq "ideal"} {
     miss "clocks are ideal"
 } else {
     set ::clock_tree_built 1
 }
+
+# Port budgets from the top's registers
+# The SDC counts the port budgets from the mean clock arrival at the registers, and the top's own
+# sign-off takes that mean over the top's registers alone. We disable timing at the tiles' clock
+# inputs while the SDC is read and enable it again before any slack is taken, so the budgets are
+# those of the top's sign-off and every path into or out of a tile keeps the tile's own arrivals.
+set tile_clock_pins {}
+foreach tile $tiles {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $tile]/clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} { miss "no clock input pin inside [get_full_name $tile]" }
+    lappend tile_clock_pins {*}$pins
+}
+set cut [expr {[info exists ::clock_tree_built] && [llength $tile_clock_pins]}]
+if {$cut} {
+    set_disable_timing $tile_clock_pins
+}
 read_sdc $sdc
+set top_means {}
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    lappend top_means $name [mean_clock_arrival $name]
+}
+
+# OpenSTA keeps the clock network that it traced while the pins were disabled, since
+# unset_disable_timing does not clear it. Setting the clocks propagated again makes it trace the
+# tiles' trees, and a register still left without a clock is a miss.
+if {$cut} {
+    unset_disable_timing $tile_clock_pins
+    set_propagated_clock [all_clocks]
+}
+foreach {name top_mean} $top_means {
+    puts [format "%s: %s port budgets from the top's mean arrival %.1f ps (both levels' %.1f ps)" \
+        $label $name $top_mean [mean_clock_arrival $name]]
+}
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+if {[string trim $unclocked] ne ""} {
+    miss "registers without a clock: [string range [string trim $unclocked] 0 200]"
+}
 
 # Slack
 foreach side {max min} check {setup hold} {
