@@ -606,8 +606,8 @@ and a crash all count as misses.
      - ``scripts/flat_timing.tcl``
      - both levels' final netlists and SPEF from their sign-off runs
      - setup or hold slack is negative in a mode at a corner, a driver is
-       not annotated (an input port that reaches no pin only listed), or a
-       file is missing
+       not annotated (an input port that reaches no pin only listed), a
+       register has no clock, or a file is missing
    * - ``power-runs``, ``power-ratios``
      - ``scripts/power_ratios.py``
      - ``report.json`` of six power checks
@@ -615,7 +615,8 @@ and a crash all count as misses.
        or a figure is missing
 
 Every input is a make variable (``SCAN_TILE``, ``SCAN_TOP``, ``RESET_TILE``,
-``FLAT_TILE``, ``FLAT_TOP``), so a check can also run on an earlier netlist,
+``FLAT_TILE``, ``FLAT_TOP``, ``FLAT_TILE_SPEF``, ``FLAT_TOP_SPEF``), so a
+check can also run on an earlier netlist,
 for example ``make scan-tile SCAN_TILE=build/msm_tile/place.v``. The gate
 simulations take their cells from the kit's Liberty, which
 ``scripts/cell_models.tcl`` turns into Verilog models with Yosys. The clock
@@ -682,9 +683,39 @@ netlist, and reads the top's SPEF and the tile's SPEF once for each instance
 with ``read_spef -path``. Each mode (``func``, ``shift``) at each corner (SS
 with the slow Liberty, FF with the fast) runs in a session of its own, as in
 the sign-off command, and the script reports setup and hold WNS and TNS for
-each. The SRAM has only its typical view, which both corners read. Note that
-the SDC's port budgets here count from the mean clock arrival over the
-registers of both levels, not the top's alone.
+each. The SRAM has only its typical view, which both corners read.
+
+The top's SDC counts its port budgets from the mean clock arrival at the
+registers (``at_mean_arrival``). At the top's own sign-off each tile is a
+Liberty view, so that mean is taken over the top's 14,429 registers on
+``clk`` alone. Read flat, the same SDC would also count the tiles' 77,760
+registers, which are clocked earlier than the top's, and the mean would move
+40.7 ps earlier at FF (544.6 ps against 585.3 ps) and 43.1 ps at SS
+(``flat-timing-1``). Every input budget would move with it, and the inputs
+would then miss hold by up to 43 ps where the top's sign-off meets it
+(``rst_n`` at SS, the pass-through, fill and result-ready inputs at FF).
+
+The script therefore disables timing at the tiles' clock input pins while it
+reads the SDC, and enables it again before any slack is taken. The budgets
+then count from a top register at the top's own mean, and a path that
+crosses a tile's edge is timed on the clock trees and registers of both
+levels as they are in the netlists. OpenSTA keeps the clock network that it
+traced with the pins disabled, so the script sets the clocks propagated once
+more, and a register that is left without a clock (``check_setup
+-no_clock``) is a miss. Each session prints both means, as here in
+``flat-timing-1``::
+
+    flat_timing: func FF: clk port budgets from the top's mean arrival 585.3 ps (both levels' 544.6 ps)
+
+In that run the slack of every port path came out within 2 ps of the top's
+sign-off. Flat timing then shows what the tile's Liberty view leaves out.
+The view has one clock-to-output figure for each output and a scalar setup
+and hold for each input, so it shows neither the early side of the tile's
+own clock tree and output paths nor the slow edge that a long top wire
+brings to a tile input. Apart from the top's own misses, the misses of that
+run are of these two kinds (result data and scan hand-offs from the tiles
+into the top at FF, scan and reset inputs into tiles 3, 6, 8 and 11 at SS),
+and its record lists them with their paths.
 
 Every driver that ``report_parasitic_annotation`` lists as unannotated or
 partly annotated is a miss, except an input port whose net of the same name
