@@ -123,3 +123,7 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``tile-survivors-1.rst``
      - the top's five mutant survivors, written by hand into the tile RTL,
        each caught by the tile testbench
+   * - ``flat-timing-1.rst``
+     - the top's port budgets in flat timing counted over the top's
+       registers, as at its sign-off, and the misses across the tile edge
+       that remain

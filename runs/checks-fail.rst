@@ -51,6 +51,17 @@ inputs were throwaway databases, netlists and reports under
        ``miss: 2 unannotated and 0 partly annotated drivers ...: res_ready
        sram_clock_63870/Y``, ``FAIL, 3 misses``; on the uncut SPEF the same
        session lists the 4 ports as unloaded and misses on the buffer alone
+   * - ``scripts/flat_timing.tcl``, the tiles' clock inputs
+     - the final layouts of ``clean-4`` (``flat-timing-1``'s inputs) with a
+       copy of the tile's netlist whose ``clk`` port drives nothing (the
+       inputs of ``clkbuf_0_clk`` and ``delaybuf_41_clk`` moved to an
+       undriven net), in ``make flat-timing``
+     - in every session ``miss: no clock input pin inside g_tile[0].u_tile``
+       and alike for the other 11 tiles, ``miss: registers without a clock:
+       Warning: There are 77760 unclocked register/latch pins.``, ``FAIL, 4
+       of 4 sessions failed``; the slack alone would have passed both shift
+       sessions (hold 11.9 ps at SS, 15.5 ps at FF) with no tile register
+       timed
    * - ``scripts/tile_pin_slew.tcl``
      - the final top of ``clean-4`` (``signoff-top-4``'s netlist and SPEF)
      - SS: ``1860 tile input pins, worst 366.0 ps at
