@@ -92,3 +92,4 @@ eco-hold-1,2d8f0f5,"hold cells on the routed top (clean-4 route.odb with eco-top
 est-extract-1,2d8f0f5,"global-route estimate (groute-top-10) against the extracted routes and final layout of clean-4, every top net and endpoint: slew ratio p99 1.415 max 2.059 (1.556 at estimates over 200 ps), FF hold loss p0.1 -37.2 ps, D pins p0.1 -22.1 ps; margins 35% slew, 15/25 ps hold, 15 ps setup",,,,,,,,,,,,3.4,est-extract-1.rst
 tree-exp-1,3fc3574,"top tree stage at 30, 60 and 90 um buffer spacing on one placement: mean arrival 990.1, 925.9 and 920.1 ps at SS, 11, 163 and 202 clock pins over 60 ps; the flow keeps 30 um",,,,,,,,,,,,2.3,tree-exp-1.rst
 ci-2,2d8f0f5,CI on a clean clone at 5036874: eight steps in four lanes of 15 threads (tile to global placement),36977,,,-461.1,-319019,,,,1.8,1383,,ci-2.rst
+flat-timing-1,2d8f0f5,"flat timing of the final layouts of clean-4, the top's port budgets over the top's registers (script of 1254c6f); func FF hold -15.4 ps on 996 endpoints",,,,-130.4,-319.0,3.6,,,,1834,7.8,flat-timing-1.rst
