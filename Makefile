@@ -114,7 +114,9 @@ $(TILE)/final.gds: $(TILE)/final.odb FORCE
 # The views are written one corner a session, so that each keeps its own clock-to-output. From
 # the final layout they read its parasitics, the timing reports of each corner come with them,
 # and the GDS and the netlist are copied beside them.
-ABSTRACT_SOURCE ?= $(TILE)/place.odb
+# Without a routed tile they come from its placement. Once final.odb exists they come from it
+# unless asked otherwise, so that a plain make never writes placed views over the routed ones.
+ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE)/final.odb),$(TILE)/final.odb,$(TILE)/place.odb)
 abstract_routed = $(if $(filter %/final.odb,$(ABSTRACT_SOURCE)),$(TILE)/final.gds)
 $(TILE)/msm_tile.lef: $(ABSTRACT_SOURCE) $(abstract_routed) FORCE
 	$(call stage,abstract-tile,$< $(abstract_routed) $(if $(abstract_routed),$(TILE)/msm_tile.spef) $(tile_base) flow/common/cts.tcl flow/common/final.tcl \
