@@ -159,25 +159,29 @@ module msm_tb;
   end
 
   // Reset state as the block samples it
+  // rst_sampled is what the pin register holds, and pin_sampled and pin_axi_sampled are the pin register
+  // as the clk and axi_clk edges see it, one clk cycle behind the port.
   bit checks_on = 1'b0;
   logic rst_sampled = 1'b0;
-  logic rst_axi_sampled = 1'b0;
+  logic pin_sampled = 1'b0;
+  logic pin_axi_sampled = 1'b0;
   logic aresetn_sampled = 1'b0;
 
   always @(posedge clk) begin
     rst_sampled <= rst_n;
-    if (axi_clk) rst_axi_sampled <= rst_n;
+    pin_sampled <= rst_sampled;
+    if (axi_clk) pin_axi_sampled <= rst_sampled;
     if (axi_clk) aresetn_sampled <= s_axi_aresetn;
   end
 
   // No transfer while the logic behind a port is in reset
   always @(negedge clk) begin
-    if (checks_on && !rst_sampled) begin
-      if (fill_ready) fail("fill_ready high while rst_n holds the core in reset");
-      if (res_valid) fail("res_valid high while rst_n holds the core in reset");
+    if (checks_on && !pin_sampled) begin
+      if (fill_ready) fail("fill_ready high after an edge at which the pin register held rst_n low");
+      if (res_valid) fail("res_valid high after an edge at which the pin register held rst_n low");
     end
-    if (checks_on && !rst_axi_sampled && !axi_clk && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-      fail("AXI ready high at an axi_clk edge after rst_n was sampled low at one");
+    if (checks_on && !pin_axi_sampled && !axi_clk && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail("AXI ready high at the end of an axi_clk cycle that started with the pin register low");
     end
     if (checks_on && !aresetn_sampled) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
@@ -371,14 +375,14 @@ module msm_tb;
 
   always @(negedge clk) begin
     if (checks_on) begin
-      if (result_waiting && rst_sampled && (!res_valid || res_data != result_held)) begin
+      if (result_waiting && pin_sampled && (!res_valid || res_data != result_held)) begin
         fail("res_valid fell or res_data changed while a beat waited for res_ready");
       end
-      result_waiting <= res_valid && !res_ready && rst_n;
+      result_waiting <= res_valid && !res_ready && rst_sampled;
       result_held <= res_data;
       if (res_valid && !res_ready) valid_while_not_ready <= 1'b1;
       if (!res_ready) ready_low_seen <= 1'b1;
-      if (res_valid && res_ready && rst_n && rst_sampled) take_result(res_data, cycle + 1);
+      if (res_valid && res_ready && rst_sampled && pin_sampled) take_result(res_data, cycle + 1);
     end
   end
 
@@ -460,6 +464,8 @@ module msm_tb;
   logic [127:0] fill_mem [FILL_DEPTH];
   bit fill_gaps = 1'b0;
   bit fill_busy = 1'b0;
+  bit first_fill_report = 1'b0;
+  longint release_cycle = -1;
 
   task automatic drive_fill(input int beats);
     bit accepted;
@@ -475,11 +481,16 @@ module msm_tb;
       accepted = 1'b0;
       while (!accepted && !abort_traffic) begin
         @(negedge clk);
-        accepted = fill_ready && rst_n && !abort_traffic;
+        accepted = fill_ready && rst_sampled && !abort_traffic;
         taken_at = cycle + 1;
         step();
       end
       if (accepted) begin
+        if (first_fill_report) begin
+          $display("first fill beat after rst_n taken %0d edges after the first edge that sampled rst_n high",
+                   taken_at - release_cycle);
+          first_fill_report = 1'b0;
+        end
         if (phase_first_fill < 0) begin
           phase_first_fill = taken_at;
           phase_first_fill_ns = $realtime;
@@ -1170,20 +1181,26 @@ module msm_tb;
   endtask
 
   // Resets
+  // The pin register still holds rst_n high at the first edge that samples it low, so the transfers of that
+  // edge are judged like any other, and the case stops after it. The task returns in the second cycle after
+  // the release, the first in which a fill beat can be taken.
   task automatic core_reset(input int phase, input bit with_axi_reset);
     wait_phase(phase);
+    rst_n <= 1'b0;
+    if (with_axi_reset) s_axi_aresetn <= 1'b0;
+    step();
     abort_traffic = 1'b1;
     expect_armed = 1'b0;
-    rst_n <= 1'b0;
     shadow_reset();
-    if (with_axi_reset) s_axi_aresetn <= 1'b0;
-    for (int i = 0; i < CORE_RESET_CYCLES; i++) begin
+    for (int i = 1; i < CORE_RESET_CYCLES; i++) begin
       step();
       if (with_axi_reset && i == 2 * AXI_RESET_CYCLES - 1) s_axi_aresetn <= 1'b1;
     end
     fill_valid <= 1'b0;
     clear_stream_state();
     rst_n <= 1'b1;
+    step();
+    release_cycle = cycle;
     step();
     if (with_axi_reset) $display("rst_n and s_axi_aresetn asserted from a phase %0d edge", phase);
     else $display("rst_n asserted for %0d cycles from a phase %0d edge", CORE_RESET_CYCLES, phase);
@@ -1411,7 +1428,8 @@ module msm_tb;
   endtask
 
   // rst_n alone in the middle of AXI reads; a write is either held by the slave across the release or
-  // presented in the first cycle after it
+  // presented right after it, so that the slave meets it at the first axi_clk edge at which the pin register
+  // is high, in either phase
   task automatic core_reset_in_axi_traffic(input int phase, input bit held_write);
     logic [31:0] cutoff;
     logic [31:0] shift;
@@ -1477,8 +1495,10 @@ module msm_tb;
   endtask
 
   // Starts a case in the background and resets once results and fill are both moving
-  task automatic reset_in_case(input string name, input int phase, input bit with_axi_reset, input bit during_results);
+  task automatic reset_in_case(input string name, input int phase, input bit with_axi_reset, input bit during_results,
+                               input bit hold_result);
     int beats;
+    int waited;
     load_info(name);
     beats = int'(info_field(0, 0));
     fork
@@ -1489,8 +1509,26 @@ module msm_tb;
     else while (case_active && fill_accepted < beats / 2) step();
     if (!case_active) fail($sformatf("case %s ended before the reset point", name));
     repeat (random_range(0, 40)) step();
+
+    // A result beat left waiting at the first edge that samples rst_n low, which the stream must still hold
+    if (hold_result) begin
+      res_ready <= 1'b0;
+      waited = 0;
+      while (!res_valid) begin
+        step();
+        waited++;
+        if (waited > STALL_LIMIT) fail($sformatf("no result beat of case %s waited for the reset", name));
+      end
+    end
+
     $display("reset in case %s after %0d of %0d fill beats and %0d results", name, fill_accepted, beats, results_seen);
     core_reset(phase, with_axi_reset);
+    res_ready <= 1'b1;
+    if (cycle != release_cycle + 1) begin
+      fail($sformatf("case %s ended %0d cycles late after rst_n, so the small case misses the first fill cycle",
+                     name, cycle - release_cycle - 1));
+    end
+    first_fill_report = 1'b1;
     run_case("small", 1'b1);
   endtask
 
@@ -1509,10 +1547,10 @@ module msm_tb;
     axi_reset_in_traffic(1);
     while (case_active) step();
 
-    reset_in_case("workload", 0, 1'b0, 1'b1);
-    reset_in_case("backpressure", 1, 1'b1, 1'b1);
-    reset_in_case("small", 1, 1'b0, 1'b0);
-    reset_in_case("small", 0, 1'b1, 1'b0);
+    reset_in_case("workload", 0, 1'b0, 1'b1, 1'b0);
+    reset_in_case("backpressure", 1, 1'b1, 1'b1, 1'b1);
+    reset_in_case("small", 1, 1'b0, 1'b0, 1'b0);
+    reset_in_case("small", 0, 1'b1, 1'b0, 1'b0);
   endtask
 
   task automatic run_idle();
