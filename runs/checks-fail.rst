@@ -1,8 +1,9 @@
 Project checks and flow stops on bad inputs
 ===========================================
 
-Each of the project's check scripts, and each of the four conditions on which
-the flow stops, was run once on an input that must fail, to see it fail. The
+Each of the project's check scripts, each of the four conditions on which
+the flow stops, and each reset checker of the testbench that changed with the
+pin register was run once on an input that must fail, to see it fail. The
 inputs were throwaway databases, netlists and reports under
 ``build/flow-scratch/`` and ``build/checks/``, and are not kept.
 
@@ -95,3 +96,55 @@ timing-driven global placement adds buffers that have no supply connection
 until ``global_connect`` runs, and the check stopped the stage with 9,610
 open supply pins. ``place.tcl`` now connects supplies after each step that
 adds cells.
+
+Testbench reset checkers
+------------------------
+
+The block testbench's core-reset checkers follow the pin register that
+``3fc3574`` put behind ``rst_n``. Each one that changed was run against a
+copy of the RTL with the reset timing of one port altered, in a scratch
+folder under ``build/fail-once/`` that is not kept. The testbench of
+``f19e951`` was built as in ``tb/top/run.sh``, and each copy ran
+``test=resets +seed=2``, ``test=axi`` and ``test=backpressure +seed=1``.
+The same tests pass on the unaltered RTL (``bench-top-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Altered RTL
+     - Result
+   * - ``fill_ready`` after an edge at which the pin register is low
+     - the pin register bypassed, as before ``3fc3574`` (``msm_top.sv`` and
+       ``top_csr.sv`` of ``2ecf3e6``)
+     - ``BENCH FAIL fill_ready high after an edge at which the pin register
+       held rst_n low (cycle 17, 15.113 ns)``, at the release of the
+       power-on reset, in ``test=resets``, ``test=axi`` and
+       ``test=backpressure``
+   * - AXI readies at the end of an ``axi_clk`` cycle that started with
+       the pin register low
+     - ``top_csr`` given ``rst_n`` for the pin register
+     - ``BENCH FAIL AXI ready high at the end of an axi_clk cycle that
+       started with the pin register low (cycle 5336, 4743.704 ns)`` in
+       ``test=axi``, at the release of ``rst_n`` from a phase 1 edge in AXI
+       reads, while the other two tests pass
+   * - ``res_valid`` after an edge at which the pin register is low
+     - the collector's output stage given the hub register, a cycle late
+     - ``BENCH FAIL res_valid high after an edge at which the pin register
+       held rst_n low (cycle 10380, 9227.820 ns)`` in ``test=resets``, at
+       the backpressure case's reset with a result beat waiting
+   * - a waiting result beat held in the cycle after the first edge that
+       samples ``rst_n`` low
+     - the collector's output stage given ``rst_n``, a cycle early
+     - ``BENCH FAIL res_valid fell or res_data changed while a beat waited
+       for res_ready (cycle 10379, 9226.931 ns)`` in ``test=resets``, at
+       the same reset
+
+The last two are caught only where the result stream holds a beat across the
+reset, which the backpressure case's reset in ``test=resets`` now does. In
+the workload's reset, with ``res_ready`` high, only two results had left and
+neither alteration showed. The testbench of ``2ecf3e6`` fails on the
+unaltered RTL of ``3fc3574`` (``BENCH FAIL fill_ready high while rst_n holds
+the core in reset`` in ``test=axi``, ``res_valid`` alike in
+``test=resets``), because it still judged the cycle that the pin register
+adds.
