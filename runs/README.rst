@@ -31,7 +31,8 @@ memory are those of the stage alone; each record gives its thread count.
      - the top's synthesis against the tile's port view, its cell count, and
        the early sign-off of the top's constraints
    * - ``checks-fail.rst``
-     - each project check and each flow stop, seen to fail on a bad input
+     - each project check, each flow stop and each changed reset checker of
+       the testbench, seen to fail on a bad input
    * - ``place-tile-6.rst``, ``place-tile-7.rst``
      - setup repair with the scan enable free, then held
    * - ``cts-tile-1.rst``
@@ -115,6 +116,9 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``bench-top-2.rst``
      - runs for the top's mutant survivors 26 and 105, and why 3, 98 and 103
        stay
+   * - ``bench-top-3.rst``
+     - the testbench's core-reset checkers after the pin register, with
+       coverage, mutants and the four-state reset check on that RTL
    * - ``clean-4.rst``
      - ``make signoff`` from a clean clone through the top's detailed
        route, ECO, GDS and views, both sign-off runs (the tile passes, the

@@ -85,3 +85,4 @@ signoff-top-4,2d8f0f5,complete recorded sign-off run of the final top (eco-top-3
 checks-own-6,2d8f0f5,"scan shift, reset, utilization, SLVT, gated flops, flat timing and power ratios on the final layouts of clean-4",,,,-90.7,-127.0,-42.9,,,5.0,,,clean-4.rst
 clean-4,2d8f0f5,make signoff from a clean clone at 839b52a: both levels to GDS and views; both sign-off runs and the own checks,62275,,,-47.3,-78.0,-1.1,0,0,,,25.0,clean-4.rst
 tile-survivors-1,2d8f0f5,tile testbench on the top's five mutant survivors written into the tile RTL (5 of 5 caught),,,,,,,,,,,,tile-survivors-1.rst
+bench-top-3,f19e951,"bench coverage and mutants (reset checkers after the pin register of 3fc3574)",,,,,,,,,,2240,,bench-top-3.rst
