@@ -219,9 +219,10 @@ beat taken to the last result beat, summed over its phases.
        starting in either phase, each byte strobe alone on every writable
        register, an unlisted address; then
        ``rst_n`` alone in the middle of AXI reads from each phase, with a
-       write held across its release or presented in the first cycle after
-       it; then the case again with ``s_axi_aresetn`` alone during its fill;
-       the case holds grid and readout descriptors out of range and a
+       write held across its release or presented right after it, so that
+       the slave first sees it at the first ``axi_clk`` edge at which the
+       pin register is high; then the case again with ``s_axi_aresetn``
+       alone during its fill; the case holds grid and readout descriptors out of range and a
        descriptor stream cut across three headers
      - R9, R10
    * - ``test=resets +seed=2``
@@ -230,10 +231,11 @@ beat taken to the last result beat, summed over its phases.
        its fill and once in its results, from each phase, with the case
        finishing bit-exact and reads in the first cycle after each pulse;
        ``rst_n`` alone during the workload's results, both resets together
-       during the backpressure case's results, and each during the small
-       case's fill, from each phase;
-       after every ``rst_n`` the small case runs again bit-exact with its
-       first fill beat offered in the first cycle after the reset
+       during the backpressure case's results with a result beat waiting
+       at the first edge that samples ``rst_n`` low, and each during the
+       small case's fill, from each phase; after every ``rst_n`` the small
+       case runs again bit-exact with its first fill beat offered in the
+       second cycle after the release, the first in which it can be taken
      - R8, R10
    * - ``test=empty``
      - ``empty``
@@ -275,9 +277,12 @@ Rules taken where the interface leaves a choice
      - Rule in the bench
    * - Which cycles "while ``rst_n`` is low" covers, for a synchronous reset
      - The cycles after a ``clk`` edge at which the pin register is low,
-       that is one cycle after the edges that sample ``rst_n`` low. A
-       transfer at the edge where the pin register first falls is taken as
-       lost and is not judged.
+       that is one cycle after the edges that sample ``rst_n`` low. At the
+       first edge that samples ``rst_n`` low the pin register still reads
+       high, so the transfers of that edge are judged like any other and a
+       result beat that waits there must be held in the next cycle. A
+       transfer at the next edge, the first at which the pin register is
+       low, is taken as lost and is not judged.
    * - AXI ready outputs during core reset, which live on ``axi_clk``
      - Judged only where a handshake could happen, at ``axi_clk`` edges.
    * - Writes accepted just before ``rst_n`` is asserted
@@ -327,13 +332,12 @@ All eleven runs pass on both configurations, in the runs ``top-bench-1``
 (``signoff run signoff/msm_tile.toml --only bench,coverage``), Verilator 5.046
 with one thread a run. The tile configuration runs the same eleven runs with
 ``dut.g_tile[0].u_tile`` as the design, and sign-off then follows every tile
-copy. On the top they pass again in ``bench-top-2``, after ``test=grid`` and
-``test=empty`` grew, and the top's times below are from that run. The tile
-configuration ran the grown bench in the sign-off run ``signoff-tile-9``, where
-all eleven runs pass; that run did not keep times of single runs, so the tile
-column still gives the times of ``bench-1``. The times are wall times of single
-runs on the shared machine. They move with its load by a fifth or more, so
-the 31 to 33 s in all leave little room under the 40 s that the bench should
+copy. They passed again in ``bench-top-2``, after ``test=grid`` and
+``test=empty`` grew, and in ``signoff-tile-9``. Since the core reset has its
+pin register, they pass on both configurations in ``bench-top-3``, and the
+times below are from that run. The times are wall times of single runs on the
+shared machine. They move with its load by a fifth or more, so the 36 s of
+the top's runs in all leave little room under the 40 s that the bench should
 keep to.
 
 .. list-table::
@@ -345,53 +349,54 @@ keep to.
      - Tile configuration
    * - ``test=workload``
      - 10.96 pairs a cycle over 29,276 cycles, mean home group 44.2
-     - 9.3 s
-     - 9.5 s
+     - 9.8 s
+     - 7.7 s
    * - ``test=cells``
      - bit-exact, 253 force records
-     - 2.6 s
-     - 2.3 s
+     - 1.8 s
+     - 1.8 s
    * - ``test=grid``
      - bit-exact, 2,212 result beats of the case, 410 of the bench's own
        passes and 60 of the passes on single tiles
-     - 3.5 s
-     - 2.9 s
+     - 4.3 s
+     - 2.8 s
    * - ``test=mode``
      - bit-exact
-     - 0.5 s
+     - 0.2 s
      - 0.2 s
    * - ``test=backpressure +seed=1``
      - bit-exact
-     - 0.9 s
-     - 1.0 s
+     - 1.5 s
+     - 0.8 s
    * - ``test=quarter``
      - bit-exact at both cutoffs, also on the zero and the random configuration
-     - 2.5 s
-     - 2.2 s
+     - 3.1 s
+     - 2.0 s
    * - ``test=axi``
      - bit-exact, every directed check passes
-     - 3.3 s
-     - 2.4 s
+     - 3.7 s
+     - 2.3 s
    * - ``test=resets +seed=2``
-     - bit-exact after every reset
+     - bit-exact after every reset, each first fill beat taken at the second
+       edge after the release
+     - 3.9 s
      - 2.9 s
-     - 3.4 s
    * - ``test=empty``
      - bit-exact
      - 0.8 s
      - 0.6 s
    * - ``test=idle``
      - nothing started
-     - 2.1 s
-     - 1.5 s
+     - 2.5 s
+     - 1.4 s
    * - ``test=quarterload``
      - bit-exact
-     - 4.3 s
-     - 5.0 s
+     - 4.4 s
+     - 3.6 s
    * - All runs
      -
-     - 32.8 s
-     - 31.2 s
+     - 35.8 s
+     - 26.1 s
 
 The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over whole passes
@@ -402,8 +407,9 @@ Coverage
 ~~~~~~~~
 
 ``signoff run signoff/msm_top.toml --only coverage`` reaches 99.75% of lines
-(2,005 of 2,010) and 98.8% of branches (753 of 762) over all runs in
-``bench-top-2``, with no exclusion. In the tile configuration (``bench-1``)
+(2,007 of 2,012) and 98.8% of branches (753 of 762) over all runs in
+``bench-top-3``, with no exclusion (2,005 of 2,010 lines in ``bench-top-2``,
+before the pin register). In the tile configuration (``bench-1``)
 the runs reach 100% of the tile's 584 lines and 161 branches, by the block
 testbench alone as well. The points of the top that no run reached are
 these.
@@ -492,7 +498,10 @@ copies. The tile testbench catches each of them at the tile's ports (run
 ``tile-survivors-1``, on copies of the tile RTL with each change written in
 by hand), but it runs in the tile's sign-off only. Two of them now fail a run of the block
 testbench, and on the same draw ``bench-top-2`` catches 29 of 30 (96.7%) and
-18 of 20 (90%). For the other three we found no input at the block's ports
+18 of 20 (90%). ``bench-top-3``, on the RTL with the core reset's pin
+register, gives the same figures and the same survivors. One mutant of the
+draw moved to the new flop (``pin_rst_n`` stuck at 1), and ``test=mode``
+catches it. For the other three we found no input at the block's ports
 that shows them. The reasons are below. They are arguments from the RTL, not
 proofs, and the three stay listed as survivors.
 
@@ -665,15 +674,16 @@ and ``rs_data`` are checked in the cycles where their valid is high.
 ``scan_out`` is checked in the RTL, where it is tied low, and ``east_out``
 once ``east_in`` has been known for three cycles.
 
-The script runs six configurations: the tile's RTL and its synthesized
-netlist, each with ``tile_en`` high and low, and the top's RTL with the
-tiles' RTL and with the tile's netlist in every tile. Icarus 13 cannot read
-the tile's RTL. It rejects assignments of whole unpacked arrays, such as
-``level_rows = rows`` in ``tile_csa.sv``, ``dk5 <= dk4`` in
-``tile_force.sv``, ``dk1 <= delta`` in ``tile_pair.sv`` and
-``force_sum <= acc_next`` and ``assign acc[i] = force_sum`` in
-``tile_accum.sv``. The three configurations that read it therefore fail,
-and the tile is judged in four states on its netlist only.
+The script runs six configurations before layout: the tile's RTL and its
+synthesized netlist, each with ``tile_en`` high and low, and the top's RTL
+with the tiles' RTL and with the tile's netlist in every tile. Two more read
+the final netlists of both levels.
+
+The benches' timing does not depend on the core reset's pin register, since
+every read comes at least 20 cycles after a release. On the RTL with the pin
+register the six configurations and the tile's final netlist pass
+(``bench-top-3``). The top's last final netlist (``clean-4``) predates the
+pin register, so that configuration was not run.
 
 Flat timing
 ~~~~~~~~~~~
