@@ -93,3 +93,4 @@ est-extract-1,2d8f0f5,"global-route estimate (groute-top-10) against the extract
 tree-exp-1,3fc3574,"top tree stage at 30, 60 and 90 um buffer spacing on one placement: mean arrival 990.1, 925.9 and 920.1 ps at SS, 11, 163 and 202 clock pins over 60 ps; the flow keeps 30 um",,,,,,,,,,,,2.3,tree-exp-1.rst
 ci-2,2d8f0f5,CI on a clean clone at 5036874: eight steps in four lanes of 15 threads (tile to global placement),36977,,,-461.1,-319019,,,,1.8,1383,,ci-2.rst
 flat-timing-1,2d8f0f5,"flat timing of the final layouts of clean-4, the top's port budgets over the top's registers (script of 1254c6f); func FF hold -15.4 ps on 996 endpoints",,,,-130.4,-319.0,3.6,,,,1834,7.8,flat-timing-1.rst
+bench-top-3,f19e951,"bench coverage and mutants (reset checkers after the pin register of 3fc3574)",,,,,,,,,,2240,,bench-top-3.rst
