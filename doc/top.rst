@@ -462,6 +462,7 @@ Rules taken where the interface leaves a choice
    * - Fill words for the grid banks during a grid pass or readout
      - They wait until the engine has issued its last read.
    * - First transfer after ``rst_n``
-     - ``fill_ready`` rises in the cycle after the first edge that samples
-       ``rst_n`` high. The AXI slave takes transfers from the following
-       ``axi_clk`` edge.
+     - ``fill_ready`` rises after the second edge that samples ``rst_n``
+       high, once the pin register has passed the release on. The AXI slave
+       takes transfers from the ``axi_clk`` edge after the first one at
+       which the pin register is high.
