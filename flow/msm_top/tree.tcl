@@ -171,6 +171,49 @@ foreach inst [$block getInsts] {
 puts "clock repeaters: $repeaters resized to BUFx12f_ASAP7_75t_L"
 global_connect
 detailed_placement -max_displacement {1000 400}
+
+# Tile clock pins
+# The macro tree balances the tiles on its own estimate of their leaf wires, and the repeaters put
+# on a long one afterwards bring that tile in early: tile 6 arrived at 581.5 ps at SS against
+# 660.6 to 701.9 ps for the others, and the scan input into it missed setup by 155 ps at global
+# route (groute-top-11). A tile more than a buffer's delay ahead of the tiles' median gets delay
+# buffers in front of its clock pin.
+proc tile_clock_arrivals {pins} {
+  estimate_parasitics -placement
+  lmap pin $pins { pass_clock_arrival $pin }
+}
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "msm_tile"} {
+    lappend tile_clock_pins [$inst findITerm clk]
+  }
+}
+set tile_delays 0
+set arrivals [tile_clock_arrivals $tile_clock_pins]
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+foreach pin $tile_clock_pins arrival $arrivals {
+  set count [expr {int(floor(($median - $arrival) / 22.0))}]
+  lassign [pin_centre $pin] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set feed [$pin getNet]
+    $pin disconnect
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $pass_clock_buffer] tile_clock_[incr tile_delays]]
+    set net [odb::dbNet_create $block [$delay getName]_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $pin connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+  }
+  puts [format "tile clock: %s at %.1f ps, median %.1f ps, %d delay buffers" [[$pin getInst] getName] $arrival $median \
+    [expr {max($count, 0)}]]
+}
+global_connect
+detailed_placement -max_displacement {1000 400}
+foreach pin $tile_clock_pins arrival [tile_clock_arrivals $tile_clock_pins] {
+  puts [format "tile clock: %s at %.1f ps after the delay buffers" [[$pin getInst] getName] $arrival]
+}
 estimate_parasitics -placement
 report_port_register_skew clk
 write_db $out/tree.odb
