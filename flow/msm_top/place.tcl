@@ -20,6 +20,31 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# Core reset's pin register
+# Global placement puts it beside its pin in the pass channel, which the register tree reaches
+# only across the south tile row: a clock wire of 140 um at 193 ps of slew, and the register
+# 80 ps from the mean at FF (groute-top-11). It moves to the spine straight above its pin, among
+# the hub's clock leaves, and its input keeps the port's 400 ps for the wire.
+set block [ord::get_db_block]
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "msm_tile"} {
+    continue
+  }
+  if {[$inst getOrient] eq "MX"} {
+    set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+  }
+}
+set pin_register [$block findInst {pin_rst_n$_DFF_P_}]
+if {$pin_register eq "NULL"} {
+  utl::error FLW 31 "no pin register pin_rst_n in the netlist"
+}
+$pin_register setLocation [[[$block findBTerm rst_n] getBBox] xMin] [expr {($spine_bottom + $spine_top) / 2}]
+puts [format "pin register at %.1f %.1f um" {*}[lmap v [$pin_register getLocation] {ord::dbu_to_microns $v}]]
+
 # Scan chains by location
 stitch_top_chains $scan_chains $axi_scan_chains
 
