@@ -94,3 +94,7 @@ tree-exp-1,3fc3574,"top tree stage at 30, 60 and 90 um buffer spacing on one pla
 ci-2,2d8f0f5,CI on a clean clone at 5036874: eight steps in four lanes of 15 threads (tile to global placement),36977,,,-461.1,-319019,,,,1.8,1383,,ci-2.rst
 flat-timing-1,2d8f0f5,"flat timing of the final layouts of clean-4, the top's port budgets over the top's registers (script of 1254c6f); func FF hold -15.4 ps on 996 endpoints",,,,-130.4,-319.0,3.6,,,,1834,7.8,flat-timing-1.rst
 bench-top-3,f19e951,"bench coverage and mutants (reset checkers after the pin register of 3fc3574)",,,,,,,,,,2240,,bench-top-3.rst
+place-top-14,3fc3574,"top placement in clean-5 (pin-register RTL, tile views with slew tables, declared outline): starting utilization 51.86%, ideal-clock WNS -22.4 ps",,137097,82,-22.4,-22.9,,,,,1548,3.7,groute-top-11.rst
+cts-top-15,3fc3574,"top tree and CTS in clean-5: port registers -19.0 to +20.6 ps at SS, -12.4 to +20.1 ps at FF; setup after repair -136.9 ps (tile 6's clock pin 100 ps early)",,138621,83,-136.9,-15951.7,-33.5,,,,2146,4.3,groute-top-11.rst
+groute-top-11,3fc3574,"top global route in clean-5 with the est-extract-1 margins: overflow 0; setup -151.6 ps after repair (scan_in into tile 6, clock-gate enables, u_csr), port registers +41.0 ps SS and +44.8 ps FF, 74 clock pins over 60 ps (193.0 ps behind the pin register's clock wire); not routed",,138996,83,-151.6,-12459.0,-61.1,0,,,8439,4.2,groute-top-11.rst
+cts-top-16,3fc3574,"top tree and CTS in clean-5 on d7c63a1 (delay buffers at early tile clock pins): tiles 611.1 to 653.5 ps at the tree, setup after repair -92.0 ps (axi_clk into u_csr.read_data), 9 clock pins over 60 ps",,,,-92.0,-5538.3,-34.6,,,,2224,4.3,groute-top-11.rst
