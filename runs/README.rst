@@ -131,3 +131,24 @@ memory are those of the stage alone; each record gives its thread count.
      - the top's port budgets in flat timing counted over the top's
        registers, as at its sign-off, and the misses across the tile edge
        that remain
+   * - ``grid-rate-1.rst``
+     - the steady grid read rate on long passes against the
+       specification's table, and what paces the reads
+   * - ``cell-count-1.rst``
+     - the placed cells of both levels by class and unit
+   * - ``power-table-1.rst``
+     - full-load, idle and quarter-load power of both levels in one table
+   * - ``ci-2.rst``
+     - CI in four lanes of pinned threads, and what sets its time
+   * - ``est-extract-1.rst``
+     - the step from global-route estimates to extracted parasitics on
+       every top net and endpoint, and the repair margins taken from it
+   * - ``eco-hold-1.rst``
+     - hold cells inserted on the routed top, which need a second full
+       detailed route
+   * - ``tree-exp-1.rst``
+     - buffer spacing in the top's clock tree against its latency and slew
+   * - ``groute-top-11.rst``
+     - the top rebuilt to global route on the fixes of ``signoff-top-4``,
+       why it was not routed, and the tile clock buffers after it;
+       picture ``groute-top-11.png``
