@@ -8,35 +8,32 @@ the power grid are in *Fussen-MSM floorplan*.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout into ``build/``. At this
-stage the placed databases and the tile's abstract exist. GDS, SPEF, the
-final netlist and the top's Liberty views come with the routed design.
+``make handoff`` collects each level's views from its final layout into
+``build/handoff/msm_tile`` and ``build/handoff/msm_top``, with a SHA-256
+manifest (``manifest.sha256``) and a short README. It stops on a missing
+file and on views whose build stamp does not match the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile (``build/msm_tile/``)
-     - Top (``build/msm_top/``)
-   * - netlist
-     - ``synth.v``, ``place.v``
-     - ``synth.v``
-   * - LEF
-     - ``msm_tile.lef``
-     - with the routed design
+     - Corners and modes
+   * - GDS, LEF, final netlist
+     - one each
    * - Liberty
-     - ``msm_tile_SS.lib``, ``_TT``, ``_FF``
-     - with the routed design
+     - SS, TT and FF, each written with one corner loaded and without a
+       port driver, with setup and hold tables over the input slew and
+       slew and load limits on the pins
+   * - SPEF
+     - SS, TT and FF
    * - SDC
-     - ``constraints/msm_tile.func.sdc``, ``.shift.sdc``
-     - ``constraints/msm_top.func.sdc``, ``.shift.sdc``
-   * - GDS, SPEF
-     - with the routed design
-     - with the routed design
+     - functional and scan shift
 
-Each Liberty view is written in a session with one corner loaded and from an
-SDC without a driving cell, because the driver would otherwise count into
-every arc.
+The top's Liberty and LEF rest on the SRAM's typical-only view (with a 10%
+derate at every corner), so their figures are estimates, and the SRAMs are
+empty cells in the top's GDS. The tile's views give each output its slowest
+clock-to-output, which hides about 25 to 38 ps of hold at FF on paths from
+the tile outputs (run ``flat-timing-1``); the top's flow pads those paths.
 
 Clocks and resets
 -----------------
@@ -46,7 +43,10 @@ edges aligned at the block's pins, ``axi_clk`` being the chip's divide-by-two
 of ``clk``. The block has no synchronizer, so a skew between the two at the
 pins counts directly against the paths between them. Both resets are
 synchronous and active low, and must be held for at least 8 ``clk`` cycles
-(``rst_n``) and 2 ``axi_clk`` cycles (``s_axi_aresetn``).
+(``rst_n``) and 2 ``axi_clk`` cycles (``s_axi_aresetn``). ``rst_n`` is
+registered at its pin, so the stream and AXI ports follow it one ``clk``
+cycle later: the first fill beat after a reset can be taken in the second
+cycle after the first edge that samples ``rst_n`` high.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is high. The block has
 sixteen chains between ``scan_in`` and ``scan_out``. Chain 15 holds the
@@ -90,3 +90,12 @@ rail, and the static drop inside the block stays within 2.5% of the supply,
 leaving 0.5% to each tile.
 
 The chip-level analysis should count each SRAM at 3.5 mW.
+
+Known misses
+------------
+
+The block is not signed off at the top level. The open items, each with
+its figure and run, are listed in ``signoff/pending`` and in the README's
+status table: setup, hold and slew on the last routed top, the port
+registers at FF, flat timing across the tile edge, the grid read rate
+against the specification's table, and CI time.
