@@ -25,7 +25,8 @@ file and on views whose build stamp does not match the final layout.
        port driver, with setup and hold tables over the input slew and
        slew and load limits on the pins
    * - SPEF
-     - SS, TT and FF
+     - one extraction of the final layout, given under the SS, TT and FF
+       names
    * - SDC
      - functional and scan shift
 
