@@ -1,9 +1,12 @@
 # msm_tile settings by stage of the flow
 
 # Floorplan
+# The outline was declared at RTL freeze and is placed as given; the cells after the scan swap
+# must fill its core to within utilization_tolerance points of core_utilization.
+set die_size {84.240 117.720}
 set core_utilization 0.58
+set utilization_tolerance 1.0
 set utilization_band {56 68}
-set core_aspect 1.40
 set core_margin_x 0.864
 set core_margin_y 1.080
 set pin_layers {M5}

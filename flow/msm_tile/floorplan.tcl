@@ -14,7 +14,7 @@ link_design $level
 # Scan flops
 swap_scan_flops
 
-# Core from the cell area after the swap
+# Declared outline, and the starting utilization of its core by the cells after the swap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,13 +24,22 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_pair 0.54
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {0.432 * ceil(sqrt($core_area / $core_aspect) / 0.432)}]
-set core_height [expr {$row_pair * ceil($core_area / $core_width / $row_pair)}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+# The core holds whole placement sites and row pairs, and the tile's pins need whole M5 pitches.
+foreach {name length step} [list "core width" $core_width 0.432 "core height" $core_height $row_pair] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        utl::error FLW 15 [format "%s %.3f um is not a multiple of %.3f um" $name $length $step]
+    }
+}
+set utilization [expr {100.0 * $cell_area / $core_width / $core_height}]
+puts [format "Tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.2f%%" \
+    $cell_area $core_width $core_height $die_width $die_height $utilization]
+if {abs($utilization - 100.0 * $core_utilization) > $utilization_tolerance} {
+    utl::error FLW 14 [format "starting utilization %.2f%% is outside %.0f +- %.0f%%" \
+        $utilization [expr {100.0 * $core_utilization}] $utilization_tolerance]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
