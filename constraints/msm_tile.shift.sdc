@@ -14,15 +14,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enable held high: every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Both levels take the top's 4 ns for shift at every tile port.
+# Both levels take the top's 4 ns for shift at every tile port, the scan enable among them. The
+# enable is timed from it to every SE pin, so it carries no case analysis here.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]

@@ -80,8 +80,8 @@ set_output_delay {*}$axi -min 0 [get_ports {scan_out[15]}]
 
 # Scan enable in the flow
 # The flow times the scan enable tree within one clk cycle from the clock edge, so that it is
-# buffered and repaired like any other net. Sign-off holds the pin low in func and times it at
-# 10 ns in shift, so this delay is never used there.
+# buffered and repaired like any other net. Sign-off holds the pin low in func and times it with
+# the 4 ns port budget of the shift SDC, so this delay is never used there.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
 }

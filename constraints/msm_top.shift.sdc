@@ -19,15 +19,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Scan enable held high: every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets of 4 ns, from the mean clock arrival at the registers
-# The AXI ports and chain 15 count from axi_clk, every other port from clk.
+# The AXI ports and chain 15 count from axi_clk, every other port from clk. The scan enable is
+# timed from its port to every SE pin, so it carries no case analysis here.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]

@@ -218,15 +218,19 @@ second clock from time 0 on its port, with the same source latency as
 ``clk``, so every path between the two is timed as an ordinary synchronous
 path. The limits name the pair as related clocks.
 
-``scan_en`` is held at 0 by case analysis in the functional mode and at 1 in
-the shift mode. The flow reads the functional SDC with ``scan_en`` free
-(``flow_scan_free``), so that port buffering, repair and the tile's timing
-views also see the scan enable tree and the shift paths. The top's hold
-repair after the tree and after global route reads it with ``scan_en`` held:
-the SI pins keep their hold checks, and only the enable's own paths to the
-SE pins drop out, which neither sign-off mode times. There the port's input
-delay is 0, so the tree is timed within one ``clk`` cycle from the clock edge
-and no exception is needed (run record ``place-tile-6``).
+``scan_en`` is held at 0 by case analysis in the functional mode. The shift
+mode times it like every other input, with its 4 ns budget, from the port to
+the SE pin of every scan flop and clock gate. The flow reads the functional SDC
+with ``scan_en`` free (``flow_scan_free``), so that port buffering, repair and
+the tile's timing views also see the scan enable tree and the shift paths.
+There the port's input delay is 0, so the tree is timed within one ``clk``
+cycle from the clock edge and no exception is needed (run record
+``place-tile-6``). The top's functional hold repair reads ``scan_en`` held,
+which keeps the SI pins' hold checks. At both levels, each repair after the
+tree and after global route then reads the shift SDC over the functional one
+and repairs setup and hold there, which covers the enable's own paths to the
+SE pins, and every stage report and the final timing give the shift mode's
+worst slacks.
 
 Top ports
 ~~~~~~~~~

@@ -10,6 +10,30 @@ proc read_functional_constraints {sdc scan_free} {
     read_constraints $sdc
 }
 
+# Read the shift SDC over the functional one with the scan enable free. The two SDCs set the same
+# kinds of constraint on the same objects, so the shift values replace every functional one.
+proc read_shift_constraints {sdc} {
+    read_functional_constraints $sdc 1
+    read_constraints [string map {.func.sdc .shift.sdc} $sdc]
+}
+
+# Shift-mode repair
+# Sign-off times the scan enable only in the shift mode, from its 4 ns port budget to every SE pin,
+# so its tree gets setup and hold repair against the shift SDC. The functional SDC is read again
+# with the enable held.
+proc repair_shift_mode {sdc hold_margin} {
+    read_shift_constraints $sdc
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    report_shift_slack
+    read_functional_constraints $sdc 0
+}
+
+proc report_shift_slack {} {
+    puts [format "shift: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # Keep timing repair off the clock trees
 # Repair swaps the Vt of clock buffers and moves the arrivals that the tree was built for, so
 # every buffer, inverter and gate on a clock network is marked dont_touch.
@@ -31,11 +55,11 @@ proc hold_clock_tree {} {
     puts "clock trees: $held cells held from repair"
 }
 
-# Setup repair with the scan enable held, then hold repair with it free, then legalization.
-# The scan enable is a constant in the functional mode and is timed at 10 ns by the shift mode, so
-# it takes no part in setup repair. Hold repair sees it free, so that the shift paths (QN to SI,
-# mostly without a cell between) get hold buffers too. Port delays follow the tree once
-# clock_tree_built is set (at_mean_arrival).
+# Setup repair with the scan enable held, then hold repair with it free, then the shift mode, then
+# legalization. The scan enable is a constant in the functional mode, so it takes no part in setup
+# repair there. Hold repair sees it free, so that the shift paths (QN to SI, mostly without a cell
+# between) get hold buffers too. Port delays follow the tree once clock_tree_built is set
+# (at_mean_arrival).
 proc repair_after_tree {sdc setup_margin hold_margin} {
     set ::clock_tree_built 1
     hold_clock_tree
@@ -45,6 +69,7 @@ proc repair_after_tree {sdc setup_margin hold_margin} {
 
     read_functional_constraints $sdc 1
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    repair_shift_mode $sdc $hold_margin
 
     global_connect
     detailed_placement

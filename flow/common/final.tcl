@@ -39,7 +39,7 @@ proc write_final_layout {out} {
 
 # Sign-off timing of one corner on the extracted layout
 # Setup and the port registers with the scan enable held, hold and the electrical checks with it
-# free, and the clock slew at the register clock pins and on the whole tree.
+# free, the clock slew at the register clock pins and on the whole tree, and the shift mode.
 proc report_final_corner {sdc out corner clock clock_port slew_limit} {
     set ::clock_tree_built 1
     sta::set_gated_clk_checks_enabled 1
@@ -57,6 +57,10 @@ proc report_final_corner {sdc out corner clock clock_port slew_limit} {
     report_worst_slack -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_${corner}_electrical.rpt
     puts "$corner electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+    read_shift_constraints $sdc
+    report_checks -path_delay min -from [get_ports scan_en] -format full_clock_expanded > $out/final_${corner}_shift_hold.rpt
+    puts "$corner shift"
+    report_shift_slack
     read_functional_constraints $sdc 0
 }
 

@@ -1,6 +1,7 @@
 # Routing steps shared by the levels
 
-# Timing at the slow corner with the scan enable held, hold with it free, as after the tree
+# Timing at the slow corner with the scan enable held, hold with it free, as after the tree, and
+# the shift mode
 proc report_stage_timing {sdc out stage} {
     read_functional_constraints $sdc 0
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $out/${stage}_paths.rpt
@@ -9,6 +10,9 @@ proc report_stage_timing {sdc out stage} {
     read_functional_constraints $sdc 1
     report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $out/${stage}_hold_paths.rpt
     report_worst_slack -min
+    read_shift_constraints $sdc
+    report_checks -path_delay min -from [get_ports scan_en] -format full_clock_expanded > $out/${stage}_shift_hold_paths.rpt
+    report_shift_slack
     read_functional_constraints $sdc 0
 }
 
@@ -27,6 +31,7 @@ proc repair_on_global_routes {sdc setup_margin hold_margin {slew_margin 20}} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     read_functional_constraints $sdc 1
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    repair_shift_mode $sdc $hold_margin
     global_connect
     detailed_placement
     global_route -end_incremental

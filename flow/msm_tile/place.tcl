@@ -37,8 +37,8 @@ buffer_ports -buffer_cell $port_buffer_cell
 repair_design
 
 # Setup with the scan enable held
-# The scan enable is a constant in the functional mode and is timed at 10 ns by the shift mode, so
-# setup repair and the setup reports hold it at 0. Electrical repair above saw it free, which
+# The scan enable is a constant in the functional mode and is timed with a 4 ns budget in the shift
+# mode, so setup repair and the setup reports hold it at 0. Electrical repair above saw it free, which
 # buffers its tree.
 set ::flow_scan_free 0
 read_constraints constraints/$level.func.sdc

@@ -403,11 +403,11 @@ proc report_sram_clock_offsets {clock} {
 report_sram_clock_offsets clk
 write_db $out/cts_balanced.odb
 
-# Setup and hold repair with the scan enable held, hold at both corners
+# Setup and hold repair with the scan enable held, hold at both corners, then the shift mode
 # Held low, the scan enable still leaves every SI pin's hold check in place, so the shift paths
-# are repaired too. Only the scan enable's own paths to the SE pins drop out: neither sign-off
-# mode times them, since each holds scan_en constant. With them in, the repair of cts-top-6 ended
-# at -58 ps with 8.5 ns of hold TNS left. The hold margin covers flat timing, which reads hold inside
+# are repaired too. The scan enable's own paths to the SE pins are repaired in the shift mode,
+# the one sign-off mode that times them (4 ns port budget at 10 ns); in the functional SDC with
+# the enable free and a 0 ps budget, they had ended the repair of cts-top-6 at -58 ps. The hold margin covers flat timing, which reads hold inside
 # a block a few ps worse than its view. The clock cells are connected to the supplies before
 # they are held, since global_connect skips a dont_touch cell, and the parasitics are estimated
 # again after global_connect (EST-0104 in cts-top-7). Hold repair may add buffers up to 40% of the
@@ -420,6 +420,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 40
+repair_shift_mode constraints/$level.func.sdc 10
 set_dont_use [get_lib_cells $hold_cells]
 spread_pass_inputs
 global_connect

@@ -168,6 +168,8 @@ proc tile_output_path {path} {
 }
 puts "tile output pads: [pad_hold_endpoints $tile_output_hold_margin $hold_cells 4 tile_output_path 20 {D SI}] delay cells at hold endpoints fed from tile outputs"
 step_time "tile output pads"
+repair_shift_mode constraints/$level.func.sdc $hold_margin
+step_time "shift mode"
 set_dont_use [get_lib_cells $hold_cells]
 # Slew again, since a delay cell that hold repair puts in can drive a long wire: hold24116 (an
 # HB cell) read 434.5 ps at SS into a tile-column register against the 320 ps limit

@@ -68,7 +68,7 @@ repair_design
 estimate_parasitics -placement
 
 # Setup with the scan enable held low
-# The enable is a constant in the functional mode and is timed at 10 ns in shift, so timing it
+# The enable is a constant in the functional mode and has a 4 ns budget in shift, so timing it
 # within one clk cycle would only spend repair on a tree that is never that fast.
 set ::flow_scan_free 0
 read_constraints constraints/$level.func.sdc
