@@ -299,13 +299,17 @@ where the tile's Liberty view stands in for the tile's side.
 Tile floorplan
 --------------
 
-The tile's core is sized from its own cell area after the scan swap at 58%
-utilization, which the floorplan script computes from the synthesized
-netlist, so the sizes below follow the RTL at every run. Its height is a whole number of row pairs (0.54 um) and its width a
-multiple of 0.432 um (eight sites, nine M5 tracks), with a margin of
-0.864 um east and west and 1.08 um north and south.
+The tile's outline was fixed at RTL freeze (84.240 x 117.720 um), and the
+floorplan places it as given (``die_size`` in the tile's configuration). The
+core inside it is a whole number of row pairs (0.54 um) high and a multiple
+of 0.432 um (eight sites, nine M5 tracks) wide, with a margin of 0.864 um
+east and west and 1.08 um north and south, and the script stops when either
+is not. It also stops when the cells after the scan swap fill the core
+further than one point from 58%, so a change upstream of the floorplan shows
+up there, and not only in the outline goal at sign-off.
 
-The aspect ratio (height over width) is 1.4. It comes from the top's
+The outline was sized at freeze from the cell area at 58% and an aspect
+ratio (height over width) of 1.4. The aspect ratio comes from the top's
 outline of about 2:1: two rows of six tiles, a hub of three SRAM columns
 (about 70 um with its channels) and a spine of about 50 um give a top about
 6 W + 90 um wide and 2 H + 50 um high, which is 2:1 at H = 1.4 W for the

@@ -230,7 +230,8 @@ Floorplan
 
 The outline is a rectangle of about 2:1, long side east-west, sized so that
 every standard cell of both levels plus the SRAMs fills 52% of the core.
-Each tile's core is sized from its own cells at 58%. Tiles sit in two rows
+Each tile's core was sized from its own cells at 58%, and both outlines are
+fixed since RTL freeze. Tiles sit in two rows
 facing a horizontal spine, the north row R0 and the south row mirrored, and
 the twelve SRAMs sit in a hub column at the die centre, six above the spine
 and six below. *Fussen-MSM floorplan* gives the sizes, the spine's track count
