@@ -357,9 +357,9 @@ module top_collect #(
     logic [8:0]  cur_left;
     logic [6:0]  cur_a;
     logic [10:0] cur_b;
-    logic [6:0]  ahead_a;
+    logic [7:0]  ahead_a;
     logic        ahead_wrap;
-    logic [6:0]  step_sum;
+    logic [7:0]  step_sum;
     logic        step_wrap;
     logic [10:0] step_plain;
     logic [10:0] step_wrapped;
@@ -368,8 +368,8 @@ module top_collect #(
     assign cur_left = update_south[c] ? left[c + COLUMNS] : left[c];
     assign cur_a = update_south[c] ? next_a[c + COLUMNS] : next_a[c];
     assign cur_b = update_south[c] ? next_b[c + COLUMNS] : next_b[c];
-    assign ahead_a = cur_a + step_a;
-    assign ahead_wrap = ahead_a >= wrap_width;
+    assign ahead_a = {1'b0, cur_a} + {1'b0, step_a};
+    assign ahead_wrap = ahead_a >= {1'b0, wrap_width};
     assign line_end[c] = update_valid[c] & (cur_left <= 9'd1);
 
     always_comb begin
@@ -398,7 +398,7 @@ module top_collect #(
       step_wrapped <= cur_b + step_b_wrap;
     end
 
-    assign update_a[c] = step_wrap ? step_sum - wrap_width : step_sum;
+    assign update_a[c] = 7'(step_wrap ? step_sum - {1'b0, wrap_width} : step_sum);
     assign update_b[c] = step_wrap ? step_wrapped : step_plain;
   end
 

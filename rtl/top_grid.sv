@@ -77,7 +77,7 @@ module top_grid #(
   logic [7:0]  size_y;
   logic [7:0]  size_z;
   logic [7:0]  line_words;
-  logic [6:0]  dest_line_words_x;
+  logic [7:0]  dest_line_words_x;
   logic [8:0]  dest_size_y;
 
   // Sizes
@@ -119,12 +119,12 @@ module top_grid #(
   logic [15:0] walk_left;
   logic        walk_more;
   logic        walk_advance;
-  logic [6:0]  ahead_a;
+  logic [7:0]  ahead_a;
   logic        ahead_wrap;
   logic        init_stage;
   logic [3:0]  stage_tile;
   logic [10:0] stage_address;
-  logic [6:0]  stage_a;
+  logic [7:0]  stage_a;
   logic        stage_wrap;
   logic [10:0] stage_b;
   logic        walk_clk;
@@ -223,7 +223,7 @@ module top_grid #(
 
   // Per-pass constants
   assign line_words = (axis == 2'd0) ? {1'b0, half_x} : (axis == 2'd1) ? size_y : size_z;
-  assign dest_line_words_x = op_prolong ? {half_x[5:0], 1'b0} : {1'b0, half_x[6:1]};
+  assign dest_line_words_x = op_prolong ? {half_x, 1'b0} : {2'd0, half_x[6:1]};
   assign dest_size_y = op_prolong ? {size_y, 1'b0} : {2'd0, size_y[7:1]};
   assign stride_next = (axis == 2'd0) ? 11'd1 : (axis == 2'd1) ? {4'd0, half_x} : plane_source;
 
@@ -233,7 +233,7 @@ module top_grid #(
     dest_b_next = dest_b;
     case (axis)
       2'd0: begin
-        dest_b_next = dest_b + {4'd0, dest_line_words_x};
+        dest_b_next = dest_b + {3'd0, dest_line_words_x};
       end
       2'd1: begin
         if (dest_a_last) begin
@@ -250,8 +250,8 @@ module top_grid #(
   end
 
   // The destination line E further on, for the collector
-  assign ahead_a = dest_a + step_a;
-  assign ahead_wrap = ahead_a >= half_x;
+  assign ahead_a = {1'b0, dest_a} + {1'b0, step_a};
+  assign ahead_wrap = ahead_a >= {1'b0, half_x};
 
   assign setup_lines = 10'(quotient + {11'd0, walk_rank < remainder});
   assign setup_valid = (state == STATE_SETUP);
@@ -878,7 +878,7 @@ module top_grid #(
     stage_b <= dest_b;
     init_tile <= stage_tile;
     init_address <= stage_address;
-    init_a <= stage_wrap ? stage_a - half_x : stage_a;
+    init_a <= 7'(stage_wrap ? stage_a - {1'b0, half_x} : stage_a);
     init_b <= stage_b + (stage_wrap ? step_b_wrap : step_b);
   end
 
