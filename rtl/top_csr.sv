@@ -96,6 +96,7 @@ module top_csr #(
   logic        done;
   logic        error;
   logic        busy_q;
+  logic        done_now;
   logic        count_clear;
   logic [15:0] pairs_low;
   logic        pairs_low_carry;
@@ -338,6 +339,10 @@ module top_csr #(
     end
   end
 
+  // DONE is set one cycle after BUSY falls, so a read in that cycle takes
+  // the fall itself.
+  assign done_now = busy_q & ~busy;
+
   // Pair counter in three parts. The low part takes each neighbor's count,
   // and a carry out of a part reaches the next part one cycle later, so a
   // read adds the carries still on their way. A carry into the upper part
@@ -414,7 +419,7 @@ module top_csr #(
       REG_CUTOFF: read_value = cutoff;
       REG_SEG_SHIFT: read_value = {27'd0, seg_shift};
       REG_TABLE_INDEX: read_value = {27'd0, table_index};
-      REG_STATUS: read_value = {29'd0, error, done, busy};
+      REG_STATUS: read_value = {29'd0, error, done | done_now, busy};
       REG_PAIRS_LO: read_value = {pairs_middle_read, pairs_low};
       REG_PAIRS_HI: read_value = pairs_high_held;
       REG_BUSY_CYCLES: read_value = {busy_high + {15'd0, busy_carry}, busy_low};
