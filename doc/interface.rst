@@ -68,12 +68,16 @@ so that its ready outputs leave from ``axi_clk`` registers and keep their
 output budget. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
 low in every ``axi_clk`` cycle that starts at an edge at which the pin
 register is low, and from the first ``axi_clk`` edge at which it is high
-again they follow the slave. The register map takes the core reset through
-the same pin and hub registers as the rest of the core, so a write or read
-that completes at the first ``axi_clk`` edge after the pin register falls
-meets the register map in reset: such a write is lost and such a read
-returns 0. While ``s_axi_aresetn`` is low the slave's ready and valid outputs
-are low, and the core goes on with its passes.
+again they follow the slave. A transfer acts on the register map in the
+first ``clk`` cycle after its handshake, and the register map enters and
+leaves the core reset two ``clk`` cycles after the hub units. Every transfer
+that the slave takes therefore acts on the register map out of reset, in
+either phase of ``clk`` against ``axi_clk``. A write or read that completes
+at the first ``axi_clk`` edge after the pin register falls acts before the
+reset: the read returns the register's value, and the write takes effect
+and is then cleared by the reset with the rest of the register map. While
+``s_axi_aresetn`` is low the slave's ready and valid outputs are low, and
+the core goes on with its passes.
 
 Pass-through data is not reset. ``east_out`` is unknown for the first three
 cycles after power-up, and otherwise always equals ``east_in`` of three

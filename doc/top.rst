@@ -434,6 +434,17 @@ accepts a transfer while the logic behind it is in reset. The AXI ready
 outputs are the slave's ready registers ANDed with that flag, which is an
 ``axi_clk`` flop of its own in ``top_csr``, next to the ready logic.
 
+The flag samples the pin register only at ``axi_clk`` edges, so the readies
+can stay high for one ``axi_clk`` cycle after the pin register falls, and a
+transfer taken at the end of that cycle acts in the ``clk`` cycle after it.
+The register map in ``top_csr`` therefore takes the hub's reset through two
+more ``clk`` registers, one ``axi_clk`` cycle, so that this last action comes
+before its reset in either phase. At release the first handshake comes at
+least two ``clk`` cycles after the hub leaves reset, so the first transfer
+still meets the register map out of reset. The ``clk`` flop that follows the ``axi_clk``
+phase has no reset, because it must be right in the first cycle after every
+handshake.
+
 Every flop of the top except the pass-through stages, the reset, stall and
 enable repeaters and a few control bits sits behind an ``msm_icg``. Every
 gate enable includes its domain's reset, and every test enable is

@@ -85,6 +85,8 @@ module top_csr #(
 
   // Core side
   logic        core_ok;
+  logic        map_rst_stage;
+  logic        map_rst_n;
   logic        phase_seen;
   logic        first_cycle;
   logic        write_enable;
@@ -233,13 +235,22 @@ module top_csr #(
   assign s_axi_arready = read_ready & core_ok;
   assign s_axi_rresp = 2'b00;
 
-  // One clk cycle per AXI transfer
+  // Register map reset
+  // The register map takes the hub's reset two clk cycles later. core_ok
+  // samples the pin register only at axi_clk edges, so the readies can stay
+  // high for one axi_clk cycle after it falls, and a transfer taken then
+  // acts in the clk cycle after its handshake. The delay keeps that action
+  // ahead of the register map's reset in either phase of clk against axi_clk.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_seen <= 1'b0;
-    end else begin
-      phase_seen <= axi_phase;
-    end
+    map_rst_stage <= rst_n;
+    map_rst_n <= map_rst_stage;
+  end
+
+  // One clk cycle per AXI transfer
+  // The phase follower has no reset, so it is right in the first cycle after
+  // every handshake, also around the core reset.
+  always_ff @(posedge clk) begin
+    phase_seen <= axi_phase;
   end
 
   assign first_cycle = axi_phase ^ phase_seen;
@@ -251,13 +262,13 @@ module top_csr #(
 
   msm_icg u_gate_config (
     .clk         (clk),
-    .enable      (write_enable | ~rst_n),
+    .enable      (write_enable | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       run <= 1'b0;
       tile_enable <= '1;
       cutoff <= 32'd0;
@@ -305,7 +316,7 @@ module top_csr #(
 
   // Broadcasts waiting for the sequencer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       table_pending <= 1'b0;
       cutoff_pending <= 1'b0;
       shift_pending <= 1'b0;
@@ -320,7 +331,7 @@ module top_csr #(
   assign count_clear = write_enable && write_address == REG_COUNT_CLEAR && write_strobe[0] && write_data[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       busy_q <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
@@ -348,7 +359,7 @@ module top_csr #(
   // read adds the carries still on their way. A carry into the upper part
   // leaves the middle part at zero, so the two never wait at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       pair_add_valid <= 1'b0;
     end else begin
       pair_add_valid <= pair_count_enable;
@@ -360,13 +371,13 @@ module top_csr #(
 
   msm_icg u_gate_pairs (
     .clk         (clk),
-    .enable      (pair_add_valid | pairs_low_carry | pairs_middle_carry | count_clear | ~rst_n),
+    .enable      (pair_add_valid | pairs_low_carry | pairs_middle_carry | count_clear | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (pairs_clk)
   );
 
   always_ff @(posedge pairs_clk) begin
-    if (!rst_n || count_clear) begin
+    if (!map_rst_n || count_clear) begin
       pairs_low <= 16'd0;
       pairs_low_carry <= 1'b0;
       pairs_middle <= 16'd0;
@@ -389,13 +400,13 @@ module top_csr #(
   // carry on its way.
   msm_icg u_gate_busy (
     .clk         (clk),
-    .enable      (busy | busy_carry | count_clear | ~rst_n),
+    .enable      (busy | busy_carry | count_clear | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
-    if (!rst_n || count_clear) begin
+    if (!map_rst_n || count_clear) begin
       busy_low <= 16'd0;
       busy_carry <= 1'b0;
       busy_high <= 16'd0;
@@ -429,13 +440,13 @@ module top_csr #(
 
   msm_icg u_gate_read (
     .clk         (clk),
-    .enable      (read_enable | ~rst_n),
+    .enable      (read_enable | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       read_data <= 32'd0;
       pairs_high_held <= 32'd0;
     end else begin
