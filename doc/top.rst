@@ -125,10 +125,20 @@ register is low, with two extra conditions:
   the previous pass end or GRID_SETUP. Nothing behind it issues meanwhile,
   and the stall is not raised for it.
 
-At p of 2 or more the streamer keeps at most two NEIGHBOR commands queued,
-so HOME commands for the next pass fill the free slots. At p = 1 the
-neighbors may fill the queue, and home loads take slots only where the ring
-runs dry or after the last neighbor.
+The streamer counts its queued NEIGHBOR commands in a register, which sees
+an issue one cycle late. A neighbor read decided in cycle d issues at the
+earliest in d + 4, so a slot that it frees is taken by a read that issues
+five cycles after it. The streamer therefore keeps at most three NEIGHBOR
+commands queued at p = 2 and two at p = 3 and 4, enough for one every p
+cycles, and HOME commands for the next pass fill the free slots. At p = 1
+only the queue's room limits the neighbors, and home loads take slots only
+where the ring runs dry or after the last neighbor. The cycle that moves the
+streamer on to the next cell also reads that cell's first atom, so cells
+follow each other without a gap. For example, passes of n = 12 on 12 tiles
+with 810 neighbors each were measured at 823 cycles a pass in simulation
+(11.81 pairs a cycle), against the 822 slots of the specification's rate
+(810 neighbors and the 12 home loads of the next pass). The extra cycle is
+the PASS_END.
 
 Table and configuration writes are broadcast between descriptors while no
 pass runs and every drain is closed, as TABLE and CONFIG commands, and they

@@ -205,6 +205,8 @@ module top_seq #(
   logic         read_home;
   logic         push_pass_end;
   logic         cell_advance;
+  logic         cell_stream;
+  logic [4:0]   neighbor_cell;
   logic         claim_next;
   logic         start_cur_load;
   logic         loader_done;
@@ -357,13 +359,16 @@ module top_seq #(
   assign used_words = ring_write - ring_release;
 
   // Neighbor words ahead of the neighbor pointer, registered from this
-  // cycle's pointers and read. A cycle that may load the pointer anew
-  // leaves none for the next.
+  // cycle's pointers and read. The last home load of the current pass
+  // loads the pointer with the next word, so it is compared here as well.
+  // Any other cycle that may load the pointer anew leaves none for the next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nb_available <= 1'b0;
     end else if (read_neighbor) begin
       nb_available <= ring_write != nb_ptr + 11'd1;
+    end else if (loader_done && (ld_for_cur || start_claimed)) begin
+      nb_available <= ring_write != ld_ptr + 11'd1;
     end else begin
       nb_available <= (ring_write != nb_ptr) & ~start_claimed & ~loader_done;
     end
@@ -382,14 +387,22 @@ module top_seq #(
   assign home_available = home_room > {10'd0, home_read_last};
 
   assign cell_advance = cur_active & cur_homes_done & (cell_left == 6'd0) & (cur_cell != 5'd26);
+  // The cycle that moves to the next cell also reads its first atom, so the
+  // neighbor stream has no gap between cells.
+  assign cell_stream = (cell_left != 6'd0) | ((cur_cell != 5'd26) & (cur_counts[11:6] != 6'd0));
+  assign neighbor_cell = (cell_left == 6'd0) ? cur_cell + 5'd1 : cur_cell;
   // Each kind of command asks for a queue slot, and the queue takes the
   // first that asks while it has room. The room depends on this cycle's
   // issue, so only the final decisions see it.
   assign want_pass_end = cur_active & cur_homes_done & (cell_left == 6'd0) & (cur_cell == 5'd26);
-  // At p = 1 neighbors may fill the queue, so home loads take slots only
+  // neighbors_queued comes from registers and misses this cycle's issue, so
+  // a slot held by a neighbor turns over in five cycles, one more than the
+  // read latency. The limit covers that at each period: three at p = 2 and
+  // two at p = 3 and 4. At p = 1 it is five, so only the queue's room, which
+  // sees the issue, holds neighbors back, and home loads take slots only
   // where the ring runs dry or after the last neighbor.
-  assign neighbor_limit = (cur_period == 2'd0) ? 3'd4 : 3'd2;
-  assign want_neighbor = cur_active & cur_homes_done & (cell_left != 6'd0) & nb_available
+  assign neighbor_limit = (cur_period == 2'd0) ? 3'd5 : (cur_period == 2'd1) ? 3'd3 : 3'd2;
+  assign want_neighbor = cur_active & cur_homes_done & cell_stream & nb_available
                        & (neighbors_queued < neighbor_limit);
   assign want_home = (loader == LOADER_LOAD) & home_available & ~want_neighbor & ~want_pass_end & ~config_push;
   assign push_pass_end = want_pass_end & queue_room;
@@ -437,7 +450,7 @@ module top_seq #(
     end else if (want_neighbor) begin
       push = queue_room;
       push_cmd = CMD_NEIGHBOR;
-      push_tag = {cur_buffer, cur_cell};
+      push_tag = {cur_buffer, neighbor_cell};
       push_waits_data = 1'b1;
     end else if (want_pass_end) begin
       push = queue_room;
@@ -629,7 +642,7 @@ module top_seq #(
         end
         if (cell_advance) begin
           cur_cell <= cur_cell + 5'd1;
-          cell_left <= cur_counts[11:6];
+          cell_left <= cur_counts[11:6] - {5'd0, read_neighbor};
         end
         if (push_pass_end) begin
           cur_active <= 1'b0;
