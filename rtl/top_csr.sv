@@ -85,6 +85,8 @@ module top_csr #(
 
   // Core side
   logic        core_ok;
+  logic        map_rst_stage;
+  logic        map_rst_n;
   logic        phase_seen;
   logic        first_cycle;
   logic        write_enable;
@@ -96,6 +98,7 @@ module top_csr #(
   logic        done;
   logic        error;
   logic        busy_q;
+  logic        done_now;
   logic        count_clear;
   logic [15:0] pairs_low;
   logic        pairs_low_carry;
@@ -232,13 +235,22 @@ module top_csr #(
   assign s_axi_arready = read_ready & core_ok;
   assign s_axi_rresp = 2'b00;
 
-  // One clk cycle per AXI transfer
+  // Register map reset
+  // The register map takes the hub's reset two clk cycles later. core_ok
+  // samples the pin register only at axi_clk edges, so the readies can stay
+  // high for one axi_clk cycle after it falls, and a transfer taken then
+  // acts in the clk cycle after its handshake. The delay keeps that action
+  // ahead of the register map's reset in either phase of clk against axi_clk.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_seen <= 1'b0;
-    end else begin
-      phase_seen <= axi_phase;
-    end
+    map_rst_stage <= rst_n;
+    map_rst_n <= map_rst_stage;
+  end
+
+  // One clk cycle per AXI transfer
+  // The phase follower has no reset, so it is right in the first cycle after
+  // every handshake, also around the core reset.
+  always_ff @(posedge clk) begin
+    phase_seen <= axi_phase;
   end
 
   assign first_cycle = axi_phase ^ phase_seen;
@@ -250,13 +262,13 @@ module top_csr #(
 
   msm_icg u_gate_config (
     .clk         (clk),
-    .enable      (write_enable | ~rst_n),
+    .enable      (write_enable | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       run <= 1'b0;
       tile_enable <= '1;
       cutoff <= 32'd0;
@@ -304,7 +316,7 @@ module top_csr #(
 
   // Broadcasts waiting for the sequencer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       table_pending <= 1'b0;
       cutoff_pending <= 1'b0;
       shift_pending <= 1'b0;
@@ -319,7 +331,7 @@ module top_csr #(
   assign count_clear = write_enable && write_address == REG_COUNT_CLEAR && write_strobe[0] && write_data[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       busy_q <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
@@ -338,12 +350,16 @@ module top_csr #(
     end
   end
 
+  // DONE is set one cycle after BUSY falls, so a read in that cycle takes
+  // the fall itself.
+  assign done_now = busy_q & ~busy;
+
   // Pair counter in three parts. The low part takes each neighbor's count,
   // and a carry out of a part reaches the next part one cycle later, so a
   // read adds the carries still on their way. A carry into the upper part
   // leaves the middle part at zero, so the two never wait at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       pair_add_valid <= 1'b0;
     end else begin
       pair_add_valid <= pair_count_enable;
@@ -355,13 +371,13 @@ module top_csr #(
 
   msm_icg u_gate_pairs (
     .clk         (clk),
-    .enable      (pair_add_valid | pairs_low_carry | pairs_middle_carry | count_clear | ~rst_n),
+    .enable      (pair_add_valid | pairs_low_carry | pairs_middle_carry | count_clear | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (pairs_clk)
   );
 
   always_ff @(posedge pairs_clk) begin
-    if (!rst_n || count_clear) begin
+    if (!map_rst_n || count_clear) begin
       pairs_low <= 16'd0;
       pairs_low_carry <= 1'b0;
       pairs_middle <= 16'd0;
@@ -384,13 +400,13 @@ module top_csr #(
   // carry on its way.
   msm_icg u_gate_busy (
     .clk         (clk),
-    .enable      (busy | busy_carry | count_clear | ~rst_n),
+    .enable      (busy | busy_carry | count_clear | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
-    if (!rst_n || count_clear) begin
+    if (!map_rst_n || count_clear) begin
       busy_low <= 16'd0;
       busy_carry <= 1'b0;
       busy_high <= 16'd0;
@@ -414,7 +430,7 @@ module top_csr #(
       REG_CUTOFF: read_value = cutoff;
       REG_SEG_SHIFT: read_value = {27'd0, seg_shift};
       REG_TABLE_INDEX: read_value = {27'd0, table_index};
-      REG_STATUS: read_value = {29'd0, error, done, busy};
+      REG_STATUS: read_value = {29'd0, error, done | done_now, busy};
       REG_PAIRS_LO: read_value = {pairs_middle_read, pairs_low};
       REG_PAIRS_HI: read_value = pairs_high_held;
       REG_BUSY_CYCLES: read_value = {busy_high + {15'd0, busy_carry}, busy_low};
@@ -424,13 +440,13 @@ module top_csr #(
 
   msm_icg u_gate_read (
     .clk         (clk),
-    .enable      (read_enable | ~rst_n),
+    .enable      (read_enable | ~map_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
+    if (!map_rst_n) begin
       read_data <= 32'd0;
       pairs_high_held <= 32'd0;
     end else begin
