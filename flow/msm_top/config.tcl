@@ -41,6 +41,7 @@ set cell_power 0.45e-6
 
 # placement
 set place_density 0.62
+set gate_flag_registers {u_csr.run u_csr.table_pending u_csr.cutoff_pending u_csr.shift_pending}
 set pass_window 21.6
 # Every east_in bit needs about 100 ps of hold delay at FF in front of the west
 # stage, since its budget counts from the mean arrival with 5% derates on the

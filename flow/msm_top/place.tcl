@@ -45,6 +45,37 @@ if {$pin_register eq "NULL"} {
 $pin_register setLocation [[[$block findBTerm rst_n] getBBox] xMin] [expr {($spine_bottom + $spine_top) / 2}]
 puts [format "pin register at %.1f %.1f um" {*}[lmap v [$pin_register getLocation] {ord::dbu_to_microns $v}]]
 
+# Register block flags beside the clock gates they enable
+# The register block sits at the south edge by the AXI pins, while RUN and the pending table,
+# cutoff and shift loads feed the enables of the sequencer's and the grid engine's clock gates on
+# the spine, 130 to 200 um away. A gate's enable must arrive ahead of the gate's own clock, which
+# leads its registers by the depth of its subtree (310 ps for the pass gate at groute-top-12), so
+# each flag moves to the centre of the gates it reaches, kept on the spine, and the long wire goes
+# into its input, which has the whole cycle.
+foreach name $gate_flag_registers {
+  set flag [lindex [get_cells -quiet "${name}\$*"] 0]
+  if {$flag eq ""} {
+    utl::error FLW 32 "no register $name in the netlist"
+  }
+  set output [get_pins -of_objects $flag -filter "direction == output"]
+  set xs {}
+  set ys {}
+  foreach pin [get_fanout -from $output -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    utl::error FLW 33 "register $name reaches no clock gate enable"
+  }
+  set inst [$block findInst [get_full_name $flag]]
+  set y [expr {min(max([tcl::mathop::+ {*}$ys] / [llength $ys], $spine_bottom), $spine_top - [ord::microns_to_dbu 1.08])}]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round($y)}]
+  puts [format "%s beside %d clock gates at %.1f %.1f um" [get_full_name $flag] [llength $xs] \
+    {*}[lmap v [$inst getLocation] {ord::dbu_to_microns $v}]]
+}
+
 # Scan chains by location
 stitch_top_chains $scan_chains $axi_scan_chains
 
