@@ -19,14 +19,31 @@ proc read_shift_constraints {sdc} {
 
 # Shift-mode repair
 # Sign-off times the scan enable only in the shift mode, from its 4 ns port budget to every SE pin,
-# so its tree gets setup and hold repair against the shift SDC. The functional SDC is read again
-# with the enable held.
+# so its tree gets setup and hold repair against the shift SDC. Every other hold check of the shift
+# mode is the functional one, which the functional repair has settled against the functional
+# setup, so hold repair here sees only the paths from scan_en. Free of that, it padded the result
+# ready input that the functional repair had left short, at a 10 ns setup, and took 174 ps of the
+# functional setup (shift-repair-1). The functional SDC is read again with the enable held.
 proc repair_shift_mode {sdc hold_margin} {
     read_shift_constraints $sdc
     repair_timing -setup -repair_tns 100
+    set starts [other_hold_starts]
+    set_false_path -hold -from $starts
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
     report_shift_slack
+    unset_path_exceptions -hold -from $starts
     read_functional_constraints $sdc 0
+}
+
+# Every hold launch point but scan_en: register and macro clock pins, and the other inputs
+proc other_hold_starts {} {
+    set inputs [lmap port [all_inputs -no_clocks] {
+        if {[get_full_name $port] eq "scan_en"} continue
+        set port
+    }]
+    set macros [get_cells -quiet -filter "ref_name == msm_tile || ref_name == fakeram_256x64"]
+    set macro_clocks [expr {[llength $macros] ? [get_pins -of_objects $macros -filter "direction == input && is_clock"] : {}}]
+    concat [all_registers -clock_pins] $macro_clocks $inputs
 }
 
 proc report_shift_slack {} {

@@ -12,6 +12,7 @@ proc report_stage_timing {sdc out stage} {
     report_worst_slack -min
     read_shift_constraints $sdc
     report_checks -path_delay min -from [get_ports scan_en] -format full_clock_expanded > $out/${stage}_shift_hold_paths.rpt
+    puts "shift setup, and hold of every path"
     report_shift_slack
     read_functional_constraints $sdc 0
 }
