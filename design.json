@@ -74,7 +74,8 @@
       "+test=resets +seed=2",
       "+test=empty",
       "+test=idle",
-      "+test=quarterload"
+      "+test=quarterload",
+      "+test=prolong_x,pass_rate,status_done,axi_reset"
     ]
   },
   "spec": "doc/specification.rst",

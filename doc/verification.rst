@@ -259,6 +259,28 @@ beat taken to the last result beat, summed over its phases.
      - tiles 0, 1 and 6 with the workload's statistics and a still
        pass-through bus; prints ``FIGURE pairs_per_cycle`` with no bound
      - quarter-load power, S4
+   * - ``test=prolong_x,pass_rate,status_done,axi_reset``
+     - the bench's own
+     - four tests in one run, each also a run of its own by name.
+       ``prolong_x``: prolongations along x of 130 x 2 x 1 and 254 x 2 x 2
+       and a restriction of 252 x 2 x 2 on all 2,048 words of random
+       points, each followed by a readout of the upper half and the last by
+       one of every word, so that line l of a destination must start at
+       B + 2 l L and no other word may change. ``pass_rate``: four passes
+       in one header on the standard table with 30 atoms in every cell, at
+       p = 1 and p = 2 on all tiles, bit-exact, timed from the last record
+       of the first pass to that of the fourth; fails below 99% of the
+       rate of the pass scheme (11.82 and 12.0 pairs a cycle on twelve
+       tiles, the home loads taking slots of their own at p = 1).
+       ``status_done``: a readout of five words with a ``STATUS`` read
+       swept over 24 cycles around its last beat; no read may show BUSY
+       and DONE both clear. ``axi_reset``: a read of ``ID`` and a write to
+       ``TABLE_INDEX`` issued at an ``axi_clk`` edge, with ``rst_n`` low
+       from 0 to 15 ``clk`` cycles later; no transfer may be taken at an
+       edge after the first that samples ``rst_n`` low up to the first
+       that samples it high, the read must return ``ID``, and the write
+       must read back as 0 when it acted before the reset and as 7 after
+     - R1, R10
 
 One more test, ``test=gridrate``, is not a plusargs entry of ``design.json``
 and runs by ``tb/top/run.sh gridrate``. It measures the steady grid read rate

@@ -373,6 +373,37 @@ module msm_tb;
   logic result_waiting = 1'b0;
   logic [127:0] result_held;
 
+  // With capture_on, beats are kept with their edges instead of matched against expected lines
+  localparam int CAPTURE_DEPTH = 4096;
+  bit capture_on = 1'b0;
+  int captured = 0;
+  logic [127:0] capture_beats [CAPTURE_DEPTH];
+  longint capture_edges [CAPTURE_DEPTH];
+
+  // Edges of each tile's force records, while record_timing is set
+  localparam int TIMED_RECORDS = 64;
+  bit record_timing = 1'b0;
+  int records_timed [16];
+  longint record_edges [16][TIMED_RECORDS];
+
+  task automatic note_result(input logic [127:0] beat, input longint now);
+    int t;
+    if (record_timing && beat[127:126] == 2'b01) begin
+      t = int'(beat[123:120]);
+      if (records_timed[t] < TIMED_RECORDS) record_edges[t][records_timed[t]] = now;
+      records_timed[t]++;
+    end
+    if (capture_on) begin
+      if (captured >= CAPTURE_DEPTH) fail("more result beats than the capture holds");
+      capture_beats[captured] = beat;
+      capture_edges[captured] = now;
+      captured++;
+      last_progress = now;
+    end else begin
+      take_result(beat, now);
+    end
+  endtask
+
   always @(negedge clk) begin
     if (checks_on) begin
       if (result_waiting && pin_sampled && (!res_valid || res_data != result_held)) begin
@@ -382,7 +413,7 @@ module msm_tb;
       result_held <= res_data;
       if (res_valid && !res_ready) valid_while_not_ready <= 1'b1;
       if (!res_ready) ready_low_seen <= 1'b1;
-      if (res_valid && res_ready && rst_sampled && pin_sampled) take_result(res_data, cycle + 1);
+      if (res_valid && res_ready && rst_sampled && pin_sampled) note_result(res_data, cycle + 1);
     end
   end
 
@@ -2008,22 +2039,512 @@ module msm_tb;
     $display("grid rate passes: bit-exact");
   endtask
 
-  // Watchdog
-  initial begin
-    repeat (RUN_LIMIT) @(posedge clk);
-    fail("watchdog: the run takes too long");
+  // Captured results
+  task automatic capture_stream(input string where, input int beats, input int expected_beats);
+    captured = 0;
+    capture_on = 1'b1;
+    clear_stream_state();
+    fill_accepted = 0;
+    last_progress = cycle;
+    fill_busy = 1'b1;
+    fork
+      drive_fill(beats);
+    join_none
+    while (fill_busy || captured < expected_beats) begin
+      step();
+      if (cycle - last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("%s stall: %0d of %0d fill beats taken, %0d of %0d result beats", where, fill_accepted, beats,
+                       captured, expected_beats));
+      end
+    end
+    wait_not_busy(where);
+    capture_on = 1'b0;
+    if (captured != expected_beats) fail($sformatf("%s: %0d result beats, expected %0d", where, captured, expected_beats));
+  endtask
+
+  function automatic logic [63:0] captured_word(input int index);
+    return index % 2 == 1 ? capture_beats[index / 2][127:64] : capture_beats[index / 2][63:0];
+  endfunction
+
+  // Compares a captured readout with the grid copy; a difference is placed in the destination's lines
+  task automatic check_readout_words(input string where, input int first, input int count, input int base,
+                                     input int lines, input int line_words);
+    int differ;
+    int bad;
+    int word;
+    int offset;
+    logic [63:0] expected;
+    string place;
+
+    differ = 0;
+    bad = -1;
+    for (int i = 0; i < count; i++) begin
+      word = (first + i) % 2048;
+      expected = {grid_copy[2 * word + 1], grid_copy[2 * word]};
+      if (captured_word(i) != expected) begin
+        differ++;
+        if (bad < 0) bad = i;
+      end
+    end
+    if (differ == 0) return;
+
+    word = (first + bad) % 2048;
+    offset = (word - base + 2048) % 2048;
+    if (offset < lines * line_words) begin
+      place = $sformatf("word %0d of destination line %0d, which starts at word %0d", offset % line_words,
+                        offset / line_words, (base + (offset / line_words) * line_words) % 2048);
+    end else begin
+      place = "outside the destination, which must keep its contents";
+    end
+    fail($sformatf("%s: %0d of %0d words differ; word %0d reads %h, expected %h (%s)", where, differ, count, word,
+                   captured_word(bad), {grid_copy[2 * word + 1], grid_copy[2 * word]}, place));
+  endtask
+
+  // Lines longer than 128 words along x
+  task automatic run_long_x_lines();
+    int sizes [3][3];
+    int ops [3];
+    int size [3];
+    int out_words;
+    int lines;
+    int line_words;
+    int first;
+    int count;
+    string where;
+
+    sizes = '{'{130, 2, 1}, '{254, 2, 2}, '{252, 2, 2}};
+    ops = '{1, 1, 0};
+    write_register(ADDR_TILE_EN, (32'h1 << tile_count) - 1, next_phase());
+    write_register(ADDR_CTRL, 1, next_phase());
+    for (int i = 0; i < 4096; i++) begin
+      grid_copy[i] = random_word();
+      if (random_range(0, 3) != 0) grid_copy[i] = 32'(signed'(grid_copy[i]) >>> random_range(8, 24));
+    end
+
+    built_beats = 0;
+    push_beat(fill_header(1, 0, 2048));
+    for (int w = 0; w < 2048; w += 2) push_beat({grid_copy[2*w + 3], grid_copy[2*w + 2], grid_copy[2*w + 1], grid_copy[2*w]});
+    for (int p = 0; p < long_x_passes; p++) begin
+      size = sizes[p];
+      lines = size[1] * size[2];
+      line_words = (ops[p] == 1) ? size[0] : size[0] / 4;
+      out_words = lines * line_words;
+      where = $sformatf("%s along x of %0d x %0d x %0d from word 0 to word 1024", ops[p] == 1 ? "prolongation" : "restriction",
+                        size[0], size[1], size[2]);
+      grid_pass_copy(ops[p], 0, 0, 1024, size);
+
+      // The last pass reads back every word, the others the upper half, which holds their destination
+      first = (p == 2) ? 0 : 1024;
+      count = (p == 2) ? 2048 : 1024;
+      push_beat(fill_header(2, 0, 8));
+      push_beat(grid_descriptor(ops[p], 0, 0, 1024, size));
+      push_beat('0);
+      push_beat(readout_descriptor(first, count));
+      push_beat('0);
+      capture_stream(where, built_beats, count / 2);
+      check_readout_words(where, first, count, 1024, lines, line_words);
+      $display("%s: %0d words read back, %0d lines of %0d words", where, count, lines, line_words);
+      built_beats = 0;
+    end
+    expect_register(ADDR_STATUS, 32'h2, next_phase(), "STATUS after the long x lines");
+    $display("long x lines: every word as the stencils and the word layout give");
+  endtask
+
+  // Short-range rate
+  // Loop bounds of the new tests are variables, so that the simulator does not unroll the loops around their
+  // tasks
+  int timed_passes = 4;
+  int cell_atoms = 30;
+  int neighbor_cells = 27;
+  int long_x_passes = 3;
+  int status_offsets = 24;
+  int status_words = 16;
+  int reset_offsets = 16;
+  int rate_periods = 2;
+
+  function automatic logic [255:0] pass_words(input int home_atoms, input int counts [27]);
+    logic [255:0] words;
+    words = '0;
+    words[3:0] = 4'd1;
+    words[10:4] = 7'(home_atoms);
+    for (int k = 0; k < 8; k++) words[16 + 6*k +: 6] = 6'(counts[k]);
+    for (int k = 0; k < 10; k++) words[64 + 6*k +: 6] = 6'(counts[8 + k]);
+    for (int k = 0; k < 9; k++) words[128 + 6*k +: 6] = 6'(counts[18 + k]);
+    return words;
+  endfunction
+
+  function automatic logic [63:0] random_atom();
+    logic [15:0] charges [3];
+    charges = '{16'h9540, 16'h3560, 16'h3560};
+    return {charges[random_range(0, 2)], 16'(random_word()), 16'(random_word()), 16'(random_word())};
+  endfunction
+
+  // Four passes of period p on every tile with 30 atoms in each of the 27 cells, timed from the last record of
+  // the first pass to the last record of the fourth
+  task automatic timed_short_range(input int period);
+    int home_atoms;
+    int counts [27];
+    logic [255:0] words;
+    logic [63:0] atoms [4096];
+    int total;
+    int start;
+    int neighbors;
+    longint first_end;
+    longint last_end;
+    real rate;
+    real expected;
+    string where;
+
+    home_atoms = period * tile_count;
+    neighbors = neighbor_cells * cell_atoms;
+    for (int k = 0; k < 27; k++) counts[k] = cell_atoms;
+    where = $sformatf("short-range passes of %0d home atoms on %0d tiles (p = %0d)", home_atoms, tile_count, period);
+
+    built_beats = 0;
+    built_lines = 0;
+    push_beat(fill_header(2, 0, 4 * timed_passes));
+    for (int j = 0; j < timed_passes; j++) begin
+      words = pass_words(home_atoms, counts);
+      push_beat(words[127:0]);
+      push_beat(words[255:128]);
+    end
+
+    // The home cell's list starts with the home atoms, as the host sends it
+    total = 0;
+    for (int j = 0; j < timed_passes; j++) begin
+      start = total;
+      for (int i = 0; i < home_atoms; i++) begin
+        atoms[total] = random_atom();
+        total++;
+      end
+      for (int k = 0; k < neighbor_cells; k++) begin
+        for (int m = 0; m < cell_atoms; m++) begin
+          atoms[total] = (k == 13 && m < home_atoms) ? atoms[start + m] : random_atom();
+          total++;
+        end
+      end
+    end
+    push_beat(fill_header(0, 0, total));
+    for (int w = 0; w < total; w += 2) push_beat({atoms[w + 1], atoms[w]});
+
+    for (int j = 0; j < timed_passes; j++) begin
+      for (int i = 0; i < home_atoms; i++) push_line(LINE_FORCE, {2'b01, 2'(i / tile_count), 4'(i % tile_count), 120'h0});
+    end
+    push_line(LINE_END, '0);
+
+    // Expected records from the bench's pair arithmetic
+    clear_ring_copy();
+    predict_parse(built_beats);
+    if (!(&table_known)) fail($sformatf("%s: the table is not loaded", where));
+    predict_passes(1'b1);
+    expect_count = built_lines - 1;
+    predict_apply(1'b1, where);
+
+    for (int t = 0; t < 16; t++) records_timed[t] = 0;
+    record_timing = 1'b1;
+    run_built_phase(where, built_beats, built_lines - 1);
+    record_timing = 1'b0;
+
+    first_end = 0;
+    last_end = 0;
+    for (int t = 0; t < tile_count; t++) begin
+      if (records_timed[t] != timed_passes * period) fail($sformatf("%s: tile %0d returned %0d records", where, t, records_timed[t]));
+      if (record_edges[t][period - 1] > first_end) first_end = record_edges[t][period - 1];
+      if (record_edges[t][timed_passes * period - 1] > last_end) last_end = record_edges[t][timed_passes * period - 1];
+    end
+    rate = real'((timed_passes - 1) * home_atoms * neighbors) / real'(last_end - first_end);
+
+    // A pass meets each neighbor with n / p home atoms a cycle for p cycles; at p = 1 the next pass's n home
+    // loads have no free slot to travel in and take n cycles of their own
+    expected = real'(home_atoms * neighbors) / real'(neighbors * period + (period == 1 ? home_atoms : 0));
+    $display("%s: %0d pairs in %0d cycles, %0.3f pairs a cycle against %0.3f, records bit-exact", where,
+             (timed_passes - 1) * home_atoms * neighbors, last_end - first_end, rate, expected);
+
+    // 1% is about 8 cycles a pass for the pass end, which the double-buffered homes should hide; a slot lost
+    // in every four cycles costs 20%
+    if (rate < 0.99 * expected) fail($sformatf("%s run at %0.3f pairs a cycle, below 99%% of %0.3f", where, rate, expected));
+  endtask
+
+  task automatic run_pass_rate();
+    run_axi_file("tests/cases/workload/axi_0.hex", 1'b0);
+    write_register(ADDR_TILE_EN, (32'h1 << tile_count) - 1, next_phase());
+    if (shadow_cutoff != 32'h1000_0000 || shadow_shift != 5'd12) fail("the workload's configuration is not the standard one");
+    for (int period = 1; period <= rate_periods; period++) timed_short_range(period);
+  endtask
+
+  // STATUS around the end of a readout
+  longint descriptor_edge = -1;
+  bit descriptor_sent = 1'b0;
+  logic [31:0] status_value;
+  longint status_edge = -1;
+  bit status_read_done = 1'b0;
+  longint read_taken_edge = -1;
+
+  always @(negedge clk) begin
+    if (!axi_clk && s_axi_arvalid && s_axi_arready) read_taken_edge <= cycle + 1;
   end
 
-  initial begin
-    string test;
-    int seed;
+  // The forked tasks below take their times from module variables, as a task variable that a forked process
+  // may outlive keeps the simulator from flattening the bench
+  longint descriptor_at = 0;
+  longint status_read_at_edge = 0;
+  int reset_delay = 0;
 
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (longint'(seed) * 64'hD6E8_FEB8_6659_FD93);
-    east_random = !(test == "idle" || test == "quarterload");
-    $display("test %s", test);
+  // Offers the first three beats of fill_mem from the edge descriptor_at, one after another
+  task automatic send_descriptor_beats();
+    bit taken;
+    while (cycle < descriptor_at - 1) step();
+    for (int i = 0; i < 3; i++) begin
+      fill_data <= fill_mem[i];
+      fill_valid <= 1'b1;
+      taken = 1'b0;
+      while (!taken) begin
+        @(negedge clk);
+        taken = fill_ready;
+        step();
+      end
+      if (i == 0) descriptor_edge = cycle;
+    end
+    fill_valid <= 1'b0;
+    descriptor_sent = 1'b1;
+  endtask
 
-    power_on_reset();
+  task automatic timed_status_read();
+    bit done;
+    while (cycle < status_read_at_edge - 1) step();
+    axi_read(ADDR_STATUS, status_value, PHASE_NOW, done);
+    if (!done) fail("STATUS read dropped");
+    status_edge = read_taken_edge;
+    status_read_done = 1'b1;
+  endtask
+
+  // A readout of words 3 to 7 whose header is taken at delay cycles after an axi_clk rising edge, with a STATUS
+  // read taken read_offset cycles after that edge (none if negative)
+  task automatic readout_with_status(input int delay, input int read_offset, output longint header_edge,
+                                     output longint last_beat);
+    longint base;
+    logic [63:0] expected;
+
+    write_register(ADDR_STATUS, 32'h2, next_phase());
+    expect_register(ADDR_STATUS, 32'h0, next_phase(), "STATUS with DONE cleared before the readout");
+    do step(); while (!axi_clk);
+    base = cycle;
+
+    built_beats = 0;
+    push_beat(fill_header(2, 0, 4));
+    push_beat(readout_descriptor(3, 5));
+    push_beat('0);
+    captured = 0;
+    capture_on = 1'b1;
+    descriptor_sent = 1'b0;
+    status_read_done = read_offset < 0;
+    descriptor_at = base + 2 + delay;
+    status_read_at_edge = base + read_offset;
+    fork
+      send_descriptor_beats();
+    join_none
+    if (read_offset >= 0) begin
+      fork
+        timed_status_read();
+      join_none
+    end
+    while (!(descriptor_sent && status_read_done && captured >= 3)) begin
+      step();
+      if (cycle - base > 2000) fail("the readout of words 3 to 7 does not finish");
+    end
+    wait_not_busy("the readout of words 3 to 7");
+    capture_on = 1'b0;
+    if (captured != 3) fail($sformatf("the readout of words 3 to 7 gives %0d beats", captured));
+    for (int i = 0; i < 2 * captured; i++) begin
+      expected = (i < 5) ? {grid_copy[2 * (3 + i) + 1], grid_copy[2 * (3 + i)]} : 64'h0;
+      if (captured_word(i) != expected) fail($sformatf("readout word %0d reads %h, expected %h", 3 + i, captured_word(i), expected));
+    end
+    expect_register(ADDR_STATUS, 32'h2, next_phase(), "STATUS after the readout of words 3 to 7");
+    header_edge = descriptor_edge;
+    last_beat = capture_edges[2];
+  endtask
+
+  task automatic run_status_done();
+    longint header_edge;
+    longint last_beat;
+    longint latency;
+    longint offset;
+    int read_offset;
+    longint lowest;
+    longint highest;
+    longint busy_last;
+    longint idle_first;
+    bit target_seen;
+
+    write_register(ADDR_CTRL, 1, next_phase());
+    for (int i = 0; i < 2 * status_words; i++) grid_copy[i] = random_word();
+    send_fill_beat(fill_header(1, 0, status_words));
+    for (int w = 0; w < status_words; w += 2) send_fill_beat({grid_copy[2*w + 3], grid_copy[2*w + 2], grid_copy[2*w + 1], grid_copy[2*w]});
+    repeat (8) step();
+
+    // Untimed run for the readout's latency, then the read swept over 24 cycles around the last beat
+    readout_with_status(0, -1, header_edge, last_beat);
+    latency = last_beat - header_edge;
+    read_offset = 2 + int'(latency) + 14;
+    if (read_offset % 2 != 0) read_offset++;
+
+    lowest = 1000;
+    highest = -1000;
+    busy_last = -1000;
+    idle_first = 1000;
+    target_seen = 1'b0;
+    for (int delay = 0; delay < status_offsets; delay++) begin
+      readout_with_status(delay, read_offset, header_edge, last_beat);
+      offset = status_edge - last_beat;
+      if (offset == 2) target_seen = 1'b1;
+      if (offset < lowest) lowest = offset;
+      if (offset > highest) highest = offset;
+      if (!status_value[0] && !status_value[1]) begin
+        fail($sformatf("STATUS reads %h, BUSY clear without DONE, in a read taken %0d clk cycles after the edge that took the last readout beat",
+                       status_value, offset));
+      end
+      if (status_value[0] && offset > busy_last) busy_last = offset;
+      if (!status_value[0] && offset < idle_first) idle_first = offset;
+    end
+    if (!target_seen || busy_last == -1000 || idle_first == 1000) begin
+      fail($sformatf("the STATUS reads, from %0d to %0d cycles after the last readout beat, do not straddle the fall of BUSY",
+                     lowest, highest));
+    end
+    $display("STATUS read from %0d to %0d cycles after the last readout beat: BUSY up to %0d, DONE with BUSY clear from %0d",
+             lowest, highest, busy_last, idle_first);
+  endtask
+
+  // AXI transfers at the start of rst_n
+  longint reset_low_edge = -1;
+  longint reset_high_edge = -1;
+  bit reset_pulse_done = 1'b0;
+
+  task automatic reset_pulse();
+    repeat (reset_delay) step();
+    rst_n <= 1'b0;
+    reset_low_edge = cycle + 1;
+    repeat (CORE_RESET_CYCLES) step();
+    rst_n <= 1'b1;
+    reset_high_edge = cycle + 1;
+    reset_pulse_done = 1'b1;
+  endtask
+
+  // The register map takes the core reset one cycle after the pin register, so it is in reset in the clk
+  // cycles that start at the edges after the first that samples rst_n low, up to the first that samples it
+  // high. A transfer acts in the clk cycle that starts at its handshake edge.
+  function automatic bit meets_reset(input longint at_edge);
+    return at_edge > reset_low_edge && at_edge <= reset_high_edge;
+  endfunction
+
+  // A read of ID and a write of 7 to TABLE_INDEX issued at an axi_clk rising edge, with rst_n low from delay
+  // cycles later
+  task automatic transfers_at_reset(input int delay, output bit taken_before);
+    longint start;
+    longint read_edge;
+    longint write_edge;
+    bit read_taken;
+    bit write_taken;
+    bit read_answered;
+    bit write_answered;
+    logic [31:0] read_data;
+    logic [31:0] expected;
+    string timing;
+
+    wait_phase(0);
+    start = cycle;
+    s_axi_araddr <= ADDR_ID;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    s_axi_awaddr <= ADDR_TABLE_INDEX;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= 32'h7;
+    s_axi_wstrb <= 4'hF;
+    s_axi_wvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    reset_pulse_done = 1'b0;
+    reset_delay = delay;
+    fork
+      reset_pulse();
+    join_none
+
+    read_taken = 1'b0;
+    write_taken = 1'b0;
+    read_answered = 1'b0;
+    write_answered = 1'b0;
+    read_edge = -1;
+    write_edge = -1;
+    while (!(read_answered && write_answered && reset_pulse_done)) begin
+      @(negedge clk);
+      if (!axi_clk) begin
+        if (s_axi_arvalid && s_axi_arready) begin
+          read_taken = 1'b1;
+          read_edge = cycle + 1;
+        end
+        if (s_axi_awvalid && s_axi_awready) begin
+          write_taken = 1'b1;
+          write_edge = cycle + 1;
+        end
+        if (s_axi_rvalid && s_axi_rready) begin
+          read_answered = 1'b1;
+          read_data = s_axi_rdata;
+        end
+        if (s_axi_bvalid && s_axi_bready) write_answered = 1'b1;
+      end
+      step();
+      if (read_taken) s_axi_arvalid <= 1'b0;
+      if (write_taken) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (read_answered) s_axi_rready <= 1'b0;
+      if (write_answered) s_axi_bready <= 1'b0;
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail($sformatf("with rst_n low from %0d cycles after the transfers were issued, the read of ID %s and the write to TABLE_INDEX %s",
+                       delay, read_answered ? "completes" : "does not complete", write_answered ? "completes" : "does not complete"));
+      end
+    end
+    repeat (4) step();
+
+    timing = $sformatf("rst_n first sampled low at edge %0d and high at edge %0d after the issue", reset_low_edge - start,
+                       reset_high_edge - start);
+    if (read_data != ID_VALUE) begin
+      fail($sformatf("the read of ID taken at edge %0d returns %h with OKAY, %s", read_edge - start, read_data, timing));
+    end
+    if (meets_reset(read_edge)) begin
+      fail($sformatf("the read of ID is taken at edge %0d, while the register map is in reset, %s", read_edge - start, timing));
+    end
+    if (meets_reset(write_edge)) begin
+      fail($sformatf("the write of 7 to TABLE_INDEX is taken at edge %0d and answered OKAY while the register map is in reset, %s",
+                     write_edge - start, timing));
+    end
+
+    // A write that acts before the reset is cleared by it
+    taken_before = write_edge <= reset_low_edge;
+    expected = taken_before ? 32'h0 : 32'h7;
+    expect_register(ADDR_TABLE_INDEX, expected, next_phase(),
+                    $sformatf("TABLE_INDEX after a write taken at edge %0d, %s", write_edge - start, timing));
+    shadow_reset();
+    shadow_index = expected[4:0];
+  endtask
+
+  task automatic run_axi_reset();
+    bit taken_before;
+    int cleared;
+    int kept;
+    cleared = 0;
+    kept = 0;
+    for (int delay = 0; delay < reset_offsets; delay++) begin
+      transfers_at_reset(delay, taken_before);
+      if (taken_before) cleared++;
+      else kept++;
+    end
+    if (cleared == 0 || kept == 0) fail($sformatf("the rst_n sweep takes the write before the reset %0d times and after it %0d times", cleared, kept));
+    $display("rst_n from 0 to %0d cycles after an AXI read and write: the write acts before the reset %0d times and after it %0d times, ID read back every time",
+             reset_offsets - 1, cleared, kept);
+  endtask
+
+  // A run takes one test or a list of them separated by commas
+  task automatic run_test(input string test);
     case (test)
       "workload": run_workload();
       "cells": begin
@@ -2049,8 +2570,38 @@ module msm_tb;
       "idle": run_idle();
       "quarterload": run_quarterload();
       "gridrate": run_grid_rate();
+      "prolong_x": run_long_x_lines();
+      "pass_rate": run_pass_rate();
+      "status_done": run_status_done();
+      "axi_reset": run_axi_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    repeat (RUN_LIMIT) @(posedge clk);
+    fail("watchdog: the run takes too long");
+  end
+
+  initial begin
+    string test;
+    int seed;
+    int start;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (longint'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    east_random = !(test == "idle" || test == "quarterload");
+    $display("test %s", test);
+
+    power_on_reset();
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_test(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     repeat (64) step();
     $display("BENCH PASS");
