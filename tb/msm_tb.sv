@@ -2432,8 +2432,11 @@ module msm_tb;
   // The register map takes the core reset one cycle after the pin register, so it is in reset in the clk
   // cycles that start at the edges after the first that samples rst_n low, up to the first that samples it
   // high. A transfer acts in the clk cycle that starts at its handshake edge.
+  // The readies are low in every axi_clk cycle that starts at an edge at which the pin register is
+  // low, from the axi_clk edge after the one that first samples it low to the one at which it is
+  // high again
   function automatic bit meets_reset(input longint at_edge);
-    return at_edge > reset_low_edge && at_edge <= reset_high_edge;
+    return at_edge > reset_low_edge + 2 && at_edge <= reset_high_edge;
   endfunction
 
   // A read of ID and a write of 7 to TABLE_INDEX issued at an axi_clk rising edge, with rst_n low from delay
@@ -2510,16 +2513,13 @@ module msm_tb;
     if (read_data != ID_VALUE) begin
       fail($sformatf("the read of ID taken at edge %0d returns %h with OKAY, %s", read_edge - start, read_data, timing));
     end
-    if (meets_reset(read_edge)) begin
-      fail($sformatf("the read of ID is taken at edge %0d, while the register map is in reset, %s", read_edge - start, timing));
-    end
-    if (meets_reset(write_edge)) begin
-      fail($sformatf("the write of 7 to TABLE_INDEX is taken at edge %0d and answered OKAY while the register map is in reset, %s",
-                     write_edge - start, timing));
+    if (meets_reset(read_edge) || meets_reset(write_edge)) begin
+      fail($sformatf("a transfer is taken at edge %0d or %0d, while the AXI readies are low for the core reset, %s",
+                     read_edge - start, write_edge - start, timing));
     end
 
-    // A write that acts before the reset is cleared by it
-    taken_before = write_edge <= reset_low_edge;
+    // A write taken before the reset ends acts ahead of the register map's reset and is cleared by it
+    taken_before = write_edge <= reset_high_edge;
     expected = taken_before ? 32'h0 : 32'h7;
     expect_register(ADDR_TABLE_INDEX, expected, next_phase(),
                     $sformatf("TABLE_INDEX after a write taken at edge %0d, %s", write_edge - start, timing));
