@@ -276,10 +276,11 @@ beat taken to the last result beat, summed over its phases.
        swept over 24 cycles around its last beat; no read may show BUSY
        and DONE both clear. ``axi_reset``: a read of ``ID`` and a write to
        ``TABLE_INDEX`` issued at an ``axi_clk`` edge, with ``rst_n`` low
-       from 0 to 15 ``clk`` cycles later; no transfer may be taken at an
-       edge after the first that samples ``rst_n`` low up to the first
-       that samples it high, the read must return ``ID``, and the write
-       must read back as 0 when it acted before the reset and as 7 after
+       from 0 to 15 ``clk`` cycles later; no transfer may be taken while
+       the interface holds the readies low for the reset, the read must
+       return ``ID``, and the write must read back as 0 when it was taken
+       before the reset ended (it acts ahead of the register map's reset,
+       which clears it) and as 7 after
      - R1, R10
 
 One more test, ``test=gridrate``, is not a plusargs entry of ``design.json``
