@@ -12,13 +12,13 @@ msm_tile,cell_area_um2,6205.35
 msm_tile,core_area_um2,9535.09
 msm_tile,die_area_um2,9916.73
 msm_tile,excepted_endpoints,0
-msm_tile,exceptions,2
+msm_tile,exceptions,1
 msm_tile,hold_slack_ns,0.002355
 msm_tile,period_ns,0.889
 msm_tile,power_mw,9.12197
 msm_tile,setup_slack_ns,0.005899
 msm_tile,synth_cells,35661
-msm_tile,timed_endpoints,26192
+msm_tile,timed_endpoints,32745
 msm_tile,wire_length_um,165444
 msm_top,bench_cycles,29276
 msm_top,bench_idle_end_ns,7398.71
