@@ -48,6 +48,113 @@ foreach inst [$block getInsts] {
 }
 puts "pass branch: [expr {[llength $pass_clock_pins] / 2}] pass-through registers taken off the tree"
 
+# Clock gates split by location
+# A gate's enable must arrive ahead of the gate's own clock, which leads its registers by the depth
+# of the gate's subtree. The pass gate's 189 registers over 181 um of the hub and spine gave it a
+# subtree over 300 ps deep, and its enable, ten levels of logic from the register block's flags,
+# missed setup by 56 ps after CTS (shift-repair-1). A gate whose registers spread further than
+# clock_gate_spread um (x plus y) is cloned, with its registers split in halves across their longer
+# side until each part lies within that spread or holds fewer than twice clock_gate_part
+# registers. Every clone shares the gate's clock, enable and test enable, and stands at the centre
+# of its part.
+set clock_gate_spread 60
+set clock_gate_part 16
+set clock_gate_enable_buffer BUFx4f_ASAP7_75t_R
+proc sink_spread {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc split_sinks {pins limit part} {
+  lassign [sink_spread $pins] dx dy
+  if {$dx + $dy <= $limit || [llength $pins] < 2 * $part} {
+    return [list $pins]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lmap pin $pins { list [lindex [pin_centre $pin] $axis] $pin }]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $part] \
+    [split_sinks [lrange $sorted $half end] $limit $part]
+}
+
+proc pins_centre {pins} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+}
+
+set clone_count 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set registers_only 1
+  foreach pin $sinks {
+    set sink [[$pin getInst] getMaster]
+    if {![$sink isSequential] || [string match ICG* [$sink getName]]} { set registers_only 0 }
+  }
+  if {!$registers_only} continue
+  set parts [split_sinks $sinks [ord::microns_to_dbu $clock_gate_spread] $clock_gate_part]
+  if {[llength $parts] < 2} continue
+  $gate setLocation {*}[pins_centre [lindex $parts 0]]
+  set clones [list $gate]
+  foreach part [lrange $parts 1 end] {
+    set name "[$gate getName]_clone[incr clone_count]"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach pin $part {
+      $pin disconnect
+      $pin connect $net
+    }
+    $clone setLocation {*}[pins_centre $part]
+    $clone setPlacementStatus PLACED
+    lappend clones $clone
+  }
+  # Each gate's enable through a buffer beside it, since timing repair may not rewire the pins of
+  # a gate, which is dont_touch with the tree (ODB-0370 on the shared enable net in gate-clones-1)
+  foreach clone $clones {
+    set name "[$clone getName]_enable"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_enable_buffer] $name]
+    set enable [$clone findITerm ENA]
+    [$buffer findITerm A] connect [$enable getNet]
+    $enable disconnect
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    $enable connect $net
+    $buffer setLocation {*}[$clone getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "clock gate %s: %d registers over %.0f um in %d parts of %s" [$gate getName] [llength $sinks] \
+    [ord::dbu_to_microns [tcl::mathop::+ {*}[sink_spread $sinks]]] [llength $parts] [join [lmap part $parts { llength $part }] ,]]
+}
+puts "clock gates: $clone_count clones"
+global_connect
+detailed_placement -max_displacement {1000 400}
+
 # Trees of clk and axi_clk
 # The tiles are macro sinks, balanced with the insertion delay that their Liberty gives.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
