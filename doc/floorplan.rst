@@ -550,6 +550,20 @@ arrival within 30 ps of theirs, so the crossings between the two clocks need
 no large hold padding. On the first trees this took a chain of 31 buffers
 for about 790 ps at SS (run ``cts-top-1``).
 
+A clock gate's enable must arrive ahead of the gate's own clock, which leads
+the gate's registers by the depth of its subtree. The pass gate's 189
+registers over 181 um of the hub and spine gave it a subtree about 340 ps
+deep, and its enable, ten levels of logic from the register block's flags,
+missed setup. Before the tree is built, every gate whose registers lie more
+than 60 um apart (x plus y) is therefore cloned: its registers are cut in
+halves across their longer side until each part lies within 60 um or holds
+fewer than 32 registers, and each part gets a copy of the gate at its centre
+with the same clock, enable and test enable. Each copy takes its enable
+through a BUFx4f beside it, since the repairs may not rewire the pins of a
+gate that the tree holds. On the rebuild of ``clean-7`` 39 gates gave 63
+copies, and setup after CTS went from -117.8 to -34.3 ps on the same
+placement, with the tree 89 ps shorter at SS (run ``gate-clones-1``).
+
 The builder hangs the clock gates on the tiles' tree, next to the tiles'
 clock pins, and balances whole gated subtrees only coarsely, so they arrive
 together but up to 165 ps before or 90 ps after the mean. After the tree, the

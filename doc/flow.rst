@@ -45,8 +45,8 @@ the previous database) differs from the stamp stored beside its output.
    * - ``tree-top``
      - ``flow/msm_top/tree.tcl``
      - ``place.odb``
-     - ``tree.odb``: clock trees, SRAM clock pins on the register tree, the
-       pass-through registers' branch
+     - ``tree.odb``: wide clock gates cloned by location, clock trees, SRAM
+       clock pins on the register tree, the pass-through registers' branch
    * - ``cts-top``
      - ``flow/msm_top/cts.tcl``
      - ``tree.odb``

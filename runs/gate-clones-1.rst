@@ -79,7 +79,17 @@ the insertion in derates. The port registers spread further (+42.6 ps at SS,
 against the 30 ps that the flow aims at); the global route's figures decide
 whether that needs the balancing step's limits changed.
 
-Left open: the flags stay on the spine in this rebuild; whether they still
-help with the clones was measured only on a second placement (below, when
-run). Equivalence with cloned gates is for sign-off's equivalence check,
-which allows cloned gates, and was not run on this layout.
+The flags on the spine, with the clones
+---------------------------------------
+
+A second placement without the flags' move (``place-flags-2``, 4 threads,
+otherwise the same flow) gave -30.3 ps and TNS -0.54 ns after CTS, hold
+-16.8 ps (TNS -53.8 ps), and port registers -16.5 to +20.5 ps at SS, with
+the clk mean at 856.5 ps. Against the run with the flags that is 4 ps better
+at the worst endpoint and in the port registers, and worse in setup TNS and
+in hold: no clear gain either way. The rebuild keeps the flags on the spine,
+as placed, and was taken on to global route from ``gate-clones-1``'s
+placement.
+
+Equivalence with cloned gates is for sign-off's equivalence check, which
+allows cloned gates; it had not run on this layout when this was written.
