@@ -103,3 +103,9 @@ groute-top-12,3fc3574,"top global route in clean-5 on 4361845: overflow 0; setup
 tile-views-1,,"tile views from the tile's global route against the final ones (clean-5 tile): clock insertion -28.0 ps, clock-to-output up to -48.6 ps, setup up to +38.2 ps at SS; covered LEF identical",,,,,,,,,,,,tile-views-1.rst
 signoff-tile-11,2d8f0f5,"tile sign-off inside the clean-6 rehearsal of make signoff (6 threads): SIGNOFF PASS, 28 passed, the outline goal among them; same layout as clean-5",41372,6205,,5.9,0,2.4,,0,6.6,3277,,clean-6.rst
 clean-6,3fc3574,"make signoff in two lanes from an empty clone: tile lane to sign-off in 2 h 54 min (PASS), top placed on the early views, CTS -111.0 ps, stopped in the top's global route",,,,-111.0,-12143.0,,,,,,14.2,clean-6.rst
+shift-repair-1,3fc3574,"top CTS on the tile's early views with the shift-mode repair free of exceptions (probe): the shift hold repair padded res_ready at 10 ns and took 174 ps of functional setup; scan_en tree a 4.36 ns chain, shift setup 55.8 ps",,,,-173.7,-48380.2,,,,,,,shift-repair-1.rst
+place-flags-1,3fc3574,"top CTS with the register block's flags moved onto the spine after global placement (probe, early views): pass gate enable -104.3 ps against -55.6 ps without the move",,,,-221.8,-30296.0,,,,,,,gate-clones-1.rst
+cts-top-18,5fe3cea,"top CTS in clean-7 (four RTL mends, flags on the spine, shift repair on scan_en paths, 8 threads): mean clk arrival 927.3 ps at SS, port registers -13.0 to +26.3 ps SS",,138610,83,-117.8,-19772.5,0.3,,,,887,4.3,gate-clones-1.rst
+gate-clones-1,5fe3cea,"top CTS in clean-7 with clock gates cloned by location (39 gates, 63 clones) on cts-top-18's placement: mean 838.3 ps at SS, port registers -18.9 to +42.6 ps SS, shift +401.7/+48.9 ps",,138600,83,-34.3,-329.6,-0.4,,,,887,4.3,gate-clones-1.rst
+place-flags-2,5fe3cea,"gate-clones-1 on a placement without the flags' move (probe, 4 threads): port registers -16.5 to +20.5 ps SS, hold -16.8 ps",,138613,83,-30.3,-542.2,-16.8,,,,,,gate-clones-1.rst
+bench-top-4,5fe3cea,"four new bench tests fail on the RTL of 3fc3574 and pass on the mended RTL; the block bench passes 16 of 16 (p = 1 and 2 rates 11.81 and 11.99)",,,,,,,,,,1986,,bench-top-4.rst
