@@ -163,3 +163,14 @@ memory are those of the stage alone; each record gives its thread count.
      - ``make signoff`` in two lanes from an empty clone, to the top's
        global route: the timeline, the tile's sign-off, and how far the
        run is from six hours
+   * - ``shift-repair-1.rst``
+     - the shift-mode repair at the top's CTS, why its hold repair sees
+       only the paths from ``scan_en``, and the enable's chain
+   * - ``bench-top-4.rst``
+     - four bench tests on the RTL before and after its four mends
+   * - ``gate-clones-1.rst``
+     - clock gates cloned by location at the top's tree, against the same
+       placement without, and the register block's flags on the spine
+   * - ``clean-7.rst``
+     - the rebuild of both levels with the four mends: timeline, the tile's
+       sign-off, and the top to global route

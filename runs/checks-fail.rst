@@ -112,7 +112,24 @@ inputs were throwaway databases, netlists and reports under
        inside the covered area``; ``lef_cover: line 1870: OBS before the
        macro's SIZE``
 
-The last one was also met in earnest on the first trial placement:
+   * - flow: the tile's declared outline against its core (``floorplan.tcl``,
+       FLW-15 and FLW-14)
+     - worktree copies of the tile's ``config.tcl`` with ``die_size`` 84.240
+       x 118.000, 90.000 x 117.720 and 95.040 x 117.720 um; the unaltered
+       84.240 x 117.720 passes (57.75%)
+     - ``core height 115.840 um is not a multiple of 0.540 um``; ``core
+       width 88.272 um is not a multiple of 0.432 um``; ``starting
+       utilization 51.06% is outside 58 +- 1%``
+   * - flow: the register block's flags for the spine (``place.tcl``,
+       FLW-32 and FLW-33)
+     - worktree copies of the top's ``config.tcl`` naming
+       ``u_csr.no_such_flag`` and ``u_csr.busy_q``
+     - ``no register u_csr.no_such_flag in the netlist``; ``register
+       u_csr.busy_q reaches no clock gate enable``
+
+These ran on this session's tile synthesis and top floorplan (``clean-7``).
+
+The unconnected-supply stop was also met in earnest on the first trial placement:
 timing-driven global placement adds buffers that have no supply connection
 until ``global_connect`` runs, and the check stopped the stage with 9,610
 open supply pins. ``place.tcl`` now connects supplies after each step that
