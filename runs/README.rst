@@ -174,3 +174,6 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``clean-7.rst``
      - the rebuild of both levels with the four mends: timeline, the tile's
        sign-off, and the top to global route
+   * - ``groute-top-13.rst``
+     - the rebuild's top to global route with the clock gate clones, and
+       why it was not routed; picture ``groute-top-13.png``

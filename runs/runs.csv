@@ -109,3 +109,4 @@ cts-top-18,5fe3cea,"top CTS in clean-7 (four RTL mends, flags on the spine, shif
 gate-clones-1,5fe3cea,"top CTS in clean-7 with clock gates cloned by location (39 gates, 63 clones) on cts-top-18's placement: mean 838.3 ps at SS, port registers -18.9 to +42.6 ps SS, shift +401.7/+48.9 ps",,138600,83,-34.3,-329.6,-0.4,,,,887,4.3,gate-clones-1.rst
 place-flags-2,5fe3cea,"gate-clones-1 on a placement without the flags' move (probe, 4 threads): port registers -16.5 to +20.5 ps SS, hold -16.8 ps",,138613,83,-30.3,-542.2,-16.8,,,,,,gate-clones-1.rst
 bench-top-4,5fe3cea,"four new bench tests fail on the RTL of 3fc3574 and pass on the mended RTL; the block bench passes 16 of 16 (p = 1 and 2 rates 11.81 and 11.99)",,,,,,,,,,1986,,bench-top-4.rst
+groute-top-13,5fe3cea,"top global route in clean-7 on 11ee4b6 (clock gate clones, 8 threads): overflow 0; setup -90.1 ps before repair, -55.3 ps after (scan_in[14] into tile 11, res_ready, u_seq.atom_read); shift +59.9 ps after its repair; port registers -39.0 to +33.2 ps SS; not routed",,138921,83,-55.3,-3913.2,-1.9,0,,,7011,4.4,groute-top-13.rst
