@@ -36,8 +36,54 @@ new tests. It failed only ``record``: with ``scan_en`` timed in the shift
 mode the tile has 32,745 timed endpoints against the 26,192 on record, and
 one exception (the functional case analysis) against two. Every timing,
 layout and function check passed, the shift mode among them.
-``runs/signoff.csv`` now holds the new figures, and ``signoff-tile-13`` is
-the full run on the current RTL and testbench (below).
+``runs/signoff.csv`` now holds the new figures.
+
+``signoff-tile-13`` is the full run on the current RTL, testbench and
+constraints (commit ``17871f2``, 6 threads, 6,797 s beside the top's global
+route and a CI trial; the lock was not compared, since the run's worktree
+has no locked copy beside it)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 21 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  equiv        5 of 5 items passed, 72 s
+    PASS  electrical   13 of 13 items passed, 90 s
+    PASS  parasitics   3 of 3 items passed, 91 s
+    PASS  corners      11 of 11 items passed, 92 s
+    PASS  slack        30 of 30 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 101 s
+    PASS  crossings    4 of 4 items passed, 131 s
+    PASS  routing      6 of 6 items passed, 4492 s
+    PASS  rtl          5 of 5 items passed, 6477 s
+    PASS  bench        14 of 14 items passed, 6513 s
+    PASS  coverage     3 of 3 items passed, 6547 s
+    PASS  power        3 of 3 items passed, 6640 s
+    PASS  exceptions   3 of 3 items passed, 6645 s
+    PASS  clocks       10 of 10 items passed, 6645 s
+    PASS  constrained  19 of 19 items passed, 6645 s
+    PASS  sdc          20 of 20 items passed, 6645 s
+    PASS  gatesim      22 of 22 items passed, 6661 s
+    PASS  drc          3 of 3 items passed, 6696 s
+    PASS  ir           2 of 2 items passed, 6715 s
+    PASS  mutants      2 of 2 items passed, 6797 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS msm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+
+Mutants 93.3% (28 of 30) and 95% of the control mutants (19 of 20),
+coverage 100% of 590 lines and 161 branches, power 9.12 mW at TT, IR drop
+0.27%, 0 DRC violations on 258 rules. The bench builds with the four new
+tests took about 30 minutes each inside the run (the bench check ended at
+6,513 s), against a whole run of 29 minutes for ``signoff-tile-12``.
 
 Top
 ---

@@ -110,3 +110,5 @@ gate-clones-1,5fe3cea,"top CTS in clean-7 with clock gates cloned by location (3
 place-flags-2,5fe3cea,"gate-clones-1 on a placement without the flags' move (probe, 4 threads): port registers -16.5 to +20.5 ps SS, hold -16.8 ps",,138613,83,-30.3,-542.2,-16.8,,,,,,gate-clones-1.rst
 bench-top-4,5fe3cea,"four new bench tests fail on the RTL of 3fc3574 and pass on the mended RTL; the block bench passes 16 of 16 (p = 1 and 2 rates 11.81 and 11.99)",,,,,,,,,,1986,,bench-top-4.rst
 groute-top-13,5fe3cea,"top global route in clean-7 on 11ee4b6 (clock gate clones, 8 threads): overflow 0; setup -90.1 ps before repair, -55.3 ps after (scan_in[14] into tile 11, res_ready, u_seq.atom_read); shift +59.9 ps after its repair; port registers -39.0 to +33.2 ps SS; not routed",,138921,83,-55.3,-3913.2,-1.9,0,,,7011,4.4,groute-top-13.rst
+signoff-tile-12,5fe3cea,"tile sign-off on clean-7's first tile build with the testbench before the new tests (6 threads): FAIL on record alone (32,745 timed endpoints and one exception with scan_en timed in shift, against 26,192 and 2 on record); every timing check passes in both modes",41372,6205,,5.9,0,2.4,,0,,1415,,clean-7.rst
+signoff-tile-13,5fe3cea,"tile sign-off on clean-7 with the current RTL, testbench and constraints (6 threads): SIGNOFF PASS, 27 passed, scan_en timed in shift, outline goal met",41372,6205,,5.9,0,2.4,,0,,6797,,clean-7.rst
