@@ -16,7 +16,7 @@ Timeline (wall clock, this machine)::
     top synth 36 s, floorplan 10 s, place 514 s (5 threads)
     top tree 224 s, cts 887 s (8 threads)                                     (cts-top-18)
     top tree and cts again with the clock gate clones, 224 s and 887 s        (gate-clones-1)
-    top global route, 8 threads: first route 259 s, slew repair 2,696 s, then setup repair ...
+    top global route, 8 threads: 7,011 s (first route 259 s, slew repair 2,696 s)  (groute-top-13)
 
 The tile's clock tree and global route ran twice. The top's CTS stage of the
 second flow commit (the shift-mode hold repair held to the ``scan_en``
@@ -93,5 +93,5 @@ block's four flags on the spine at (253.9, 131.2) and (258.8, 140.3) um.
 CTS: ``gate-clones-1`` gives the figures. The first route of the global route
 has no overflow, and before repair setup is -90.08 ps (TNS -6.15 ns), hold
 -19.69 ps, and the shift mode's setup -147.3 ps (the ``scan_en`` chain into
-tile 11's pins) before its repair. The stage was still in setup repair when
-this was written.
+tile 11's pins) before its repair. After repair setup is -55.3 ps, so the top
+was not routed (``groute-top-13``).
