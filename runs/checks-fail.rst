@@ -127,7 +127,7 @@ inputs were throwaway databases, netlists and reports under
      - ``no register u_csr.no_such_flag in the netlist``; ``register
        u_csr.busy_q reaches no clock gate enable``
 
-These ran on this session's tile synthesis and top floorplan (``clean-7``).
+These ran on the tile synthesis and top floorplan of ``clean-7``.
 
 The unconnected-supply stop was also met in earnest on the first trial placement:
 timing-driven global placement adds buffers that have no supply connection

@@ -43,7 +43,6 @@ constraints (commit ``17871f2``, 6 threads, 6,797 s beside the top's global
 route and a CI trial; the lock was not compared, since the run's worktree
 has no locked copy beside it)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules

@@ -2,12 +2,12 @@ gate-clones-1: clock gates cloned by location at the top's tree
 ================================================================
 
 After ``groute-top-12`` the worst top paths were clock gate enables: the
-pass gate's enable from the register block missed by 95.6 ps. This session's
+pass gate's enable from the register block missed by 95.6 ps. The
 rebuild (``clean-7``, the four RTL mends, final tile views) was placed once
 and its tree and CTS run twice on that placement, first with the flow as it
 stood (``cts-top-18``, 8 threads), then with the gates cloned
 (``gate-clones-1``, 4 threads; the same flow stage by ``make`` on 8 threads
-gave the same figures to the last digit before repair).
+gave the same figures to the last digit).
 
 What the enable paths looked like
 ---------------------------------

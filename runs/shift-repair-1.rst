@@ -5,8 +5,9 @@ The shift SDCs no longer hold ``scan_en`` by case analysis, so sign-off
 times the enable from its 4 ns budget to every SE pin, and the flow repairs
 setup and hold in the shift mode after each functional repair. This run
 tried that at the top's CTS before the rebuild: the top of the RTL before
-the four mends, placed and treed on the tile's early views of this session's
-tile build (4 threads, ``build-exp`` beside the tile's route). Its numbers
+the four mends, placed and treed on the early views of the tile build of
+``clean-7`` (4 threads, a build folder of its own beside the tile's route,
+with the shift repair of ``b1a6c93``). Its numbers
 are for the shift repair only; the top of record is built on the final
 views.
 
