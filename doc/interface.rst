@@ -40,12 +40,13 @@ and ``s_axi_aresetn`` on ``axi_clk``.
      - every ``clk`` register of the block that has a reset: the fill
        parser, the atom ring, the descriptor queue, the sequencer, the
        crossbar, the collector, the column stages, the tiles and every
-       control register of the register map
+       control register of the register map. Neither reset changes the atom
+       or grid banks.
    * - ``s_axi_aresetn``
      - 2 ``axi_clk`` cycles
-     - the AXI4-Lite slave alone: an open write or read is dropped,
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and no register value
-       changes
+     - the AXI4-Lite slave alone: a write that was taken has already acted,
+       and only the responses are dropped, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` fall, and no register value changes
 
 ``rst_n`` is registered at its pin, and the rest of the block takes the core
 reset from that register, one ``clk`` cycle after the port. The length of
@@ -76,8 +77,9 @@ either phase of ``clk`` against ``axi_clk``. A write or read that completes
 at the first ``axi_clk`` edge after the pin register falls acts before the
 reset: the read returns the register's value, and the write takes effect
 and is then cleared by the reset with the rest of the register map. While
-``s_axi_aresetn`` is low the slave's ready and valid outputs are low, and
-the core goes on with its passes.
+``s_axi_aresetn`` is low the slave's ready and valid outputs are low from
+the first ``axi_clk`` edge that samples it low, and the core goes on with its
+passes.
 
 Pass-through data is not reset. ``east_out`` is unknown for the first three
 cycles after power-up, and otherwise always equals ``east_in`` of three
@@ -198,7 +200,8 @@ Block ports (``msm_top``)
 Both streams are valid/ready: a beat moves in a cycle where valid and ready
 are both high. ``res_valid`` never falls, and ``res_data`` never changes,
 while a beat waits. The block never waits for ``res_ready`` before raising
-``res_valid``.
+``res_valid``. The host may lower ``fill_valid`` or change ``fill_data``
+before a beat is taken.
 
 AXI4-Lite follows the AXI4 rules for one outstanding transfer in each
 direction. The slave takes the write address and the write data together: it
@@ -223,7 +226,7 @@ data beats that it announces, and then the next header. Data beats carry two
      - 0 atom ring, 1 grid banks, 2 descriptor queue, 3 reserved
    * - [12:2]
      - address
-     - first grid word (grid banks only), 0 to 2,047
+     - first grid word (grid banks only, ignored otherwise), 0 to 2,047
    * - [27:16]
      - length
      - number of 64-bit words that follow, 1 to 4,095
@@ -244,8 +247,10 @@ ring are appended in order. The ring keeps a write pointer and a release
 pointer. A word is released once the sequencer has broadcast it. Fill never
 overwrites an unreleased word: ``fill_ready`` stays low while a data beat for
 the ring would do so. The sequencer never reads a word that has not yet been
-written: it waits for it. The host may therefore send atoms at any time, and
-only the order of the words matters.
+written: it waits for it. A word that cannot be taken holds back the words
+behind it, so the host sends at most 1,024 atoms ahead of the descriptors that
+read them, and at most eight descriptors ahead of the atoms that the oldest of
+them reads.
 
 An atom word holds three unsigned 16-bit cell-fraction coordinates and a
 signed 16-bit charge.
@@ -275,7 +280,8 @@ addresses from the header's address, wrapping from 2,047 to 0.
 Descriptor queue
 ~~~~~~~~~~~~~~~~
 
-Every descriptor is four words (two beats). The queue holds at least eight
+Every descriptor is four words (two beats). Descriptor words form one stream
+across headers, four to a descriptor. The queue holds at least eight
 descriptors and ``fill_ready`` stays low while it is full. Descriptors run in
 order.
 
@@ -349,7 +355,9 @@ Short-range passes
 
 The enabled tiles are those whose bit in ``TILE_EN`` is set, ranked 0 to E-1
 in increasing tile number. ``TILE_EN`` is sampled when a descriptor starts, so
-a change takes effect from the next descriptor. A pass with n home atoms gives
+a change takes effect from the next descriptor. A short-range pass queued
+behind a running pass with the same mask can load its home atoms, and take
+that mask, during it. A pass with n home atoms gives
 home atom ``i`` (0 to n-1) to the tile of rank ``i mod E``, in home slot
 ``i div E``. The neighbor period is ``p = ceil(n / E)``: every neighbor atom
 is broadcast to all tiles and meets each home atom of every enabled tile
@@ -496,13 +504,18 @@ Ordering rules
      - in order of their write responses
    * - ``COUNT_CLEAR`` against a counting pass
      - the clear wins in its cycle; counting continues after it
+   * - a ``STATUS`` write of 1 in the cycle that sets DONE or ERROR
+     - the bit is set
+   * - a read and a write of one register taken at the same ``axi_clk`` edge
+     - the read returns the value before the write
 
 Register map
 ------------
 
 Registers are 32 bits at word addresses. Writes honour ``s_axi_wstrb``.
 A read of an unlisted address returns 0 and a write to one is ignored; both
-get OKAY. Every register takes effect in the core as one ``clk`` cycle
+get OKAY. Unused bits read as 0 and are ignored when written. ``TABLE_DATA``
+and ``COUNT_CLEAR`` read as 0. Every register takes effect in the core as one ``clk`` cycle
 enable for each AXI write, in either phase of ``clk``.
 
 .. list-table::
@@ -550,14 +563,19 @@ enable for each AXI write, in either phase of ``clk``.
      -
      - writes a half of the entry at ``TABLE_INDEX``, then increments the
        index modulo 32; a write of an upper half sends the whole entry to
-       every tile
+       every tile. The ``TABLE_DATA`` write before an upper half must be the
+       lower half of the same entry, and every ``TABLE_DATA`` write uses all
+       four byte strobes.
    * - 0x01C
      - ``STATUS``
      - RO, W1C
      - 0
      - [0] BUSY (a descriptor is queued or running, or a result is still
        inside the block), [1] DONE (sticky, set when BUSY falls), [2] ERROR
-       (sticky); writing 1 to [1] or [2] clears it
+       (sticky); writing 1 to [1] or [2] clears it. BUSY reads 1 from the
+       second ``clk`` edge after the edge that takes a descriptor's last
+       beat, and reads 0 within two edges after the edge that takes the
+       last result beat.
    * - 0x020
      - ``PAIRS_LO``
      - RO
