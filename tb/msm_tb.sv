@@ -2035,6 +2035,18 @@ module msm_tb;
                  kind_name[op], axis_name[axis], short_words, short_cycles, long_words, long_cycles, rate);
         $display("RATE grid_%s_%s_words_per_cycle %0.3f", kind_name[op], axis_name[axis], rate);
       end
+
+      // Along y with one word a row, so that word k of every line of a group is in one bank
+      short_size = '{2, line_words, 16};
+      long_size = '{2, line_words, 64};
+      short_words = line_words * 16;
+      long_words = line_words * 64;
+      timed_grid_pass(op, 1, short_size, short_cycles);
+      timed_grid_pass(op, 1, long_size, long_cycles);
+      rate = real'(long_words - short_words) / real'(long_cycles - short_cycles);
+      $display("grid rate: %s along y at NX 2, %0d input words in %0d cycles and %0d in %0d, %0.3f words a cycle between them",
+               kind_name[op], short_words, short_cycles, long_words, long_cycles, rate);
+      $display("RATE grid_%s_y_nx2_words_per_cycle %0.3f", kind_name[op], rate);
     end
     $display("grid rate passes: bit-exact");
   endtask
