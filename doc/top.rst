@@ -302,28 +302,66 @@ Measured read rates
 ~~~~~~~~~~~~~~~~~~~
 
 The bench's ``test=gridrate``, which is not one of the sign-off runs, times
-two passes of each kind along each axis on all twelve tiles. The two differ
-only in their number of lines (16 and 64 lines of 16 words read for
-restriction, of 8 words for prolongation), and each is timed from its
-descriptor to the first beat of a readout that starts only after the last
-write-back. The difference in input words over the difference in cycles is
-the steady rate, with setup, drain and readout left out. In ``grid-rate-1``
-on the RTL of ``2d8f0f5``:
+two passes of each kind and shape on all twelve tiles. The two differ only in
+their number of lines (16 and 64 lines of 16 words read for restriction, of 8
+words for prolongation), and each is timed from its descriptor to the first
+beat of a readout that starts only after the last write-back. The difference
+in input words over the difference in cycles is the steady rate, with setup,
+drain and readout left out. The rate depends on where the lines of a group
+lie. When they are neighbouring words, as along y or z with NX = 32, word k of
+each line is in a different bank. When they lie a multiple of eight words
+apart, as along x or along y with NX = 2, word k of every line of the group
+is in one bank. In ``grid-rate-2`` on the RTL of ``5fe3cea`` (``grid-rate-1``
+on that of ``2d8f0f5`` ran every shape but the two with NX = 2, with the same
+figures):
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Along y and z (words a cycle)
-     - Along x (words a cycle)
+     - Shape (NX x NY x NZ, short and long pass)
+     - A group's lines
+     - Words a cycle
      - Specification
-   * - restriction
+   * - restriction along y
+     - 32 x 16 x 1 and 32 x 16 x 4
+     - in different banks
      - 2.87
+     - 5.33
+   * - restriction along z
+     - 32 x 1 x 16 and 32 x 4 x 16
+     - in different banks
+     - 2.87
+     - 5.33
+   * - restriction along x
+     - 32 x 16 x 1 and 32 x 16 x 4
+     - in one bank
      - 0.94
      - 5.33
-   * - prolongation
+   * - restriction along y
+     - 2 x 16 x 16 and 2 x 16 x 64
+     - in one bank
+     - 0.94
+     - 5.33
+   * - prolongation along y
+     - 32 x 8 x 1 and 32 x 8 x 4
+     - in different banks
      - 1.38
+     - 2.67
+   * - prolongation along z
+     - 32 x 1 x 8 and 32 x 4 x 8
+     - in different banks
+     - 1.38
+     - 2.67
+   * - prolongation along x
+     - 16 x 16 x 1 and 16 x 16 x 4
+     - in one bank
      - 0.76
+     - 2.67
+   * - prolongation along y
+     - 2 x 8 x 16 and 2 x 8 x 64
+     - in one bank
+     - 0.72
      - 2.67
 
 Counters bound to the engine in the same run (``tb/top/grid_rate.sh``) show
@@ -338,9 +376,9 @@ read, write-backs hold the first waiting bank of 162 of the 361 groups, and
 the collector raises the stall in 116 of the read cycles. A tile sends the
 two words of each input word in consecutive cycles, but its column queue is
 pulled at most every other cycle, so the count often reaches the threshold
-of three and the stall stops every read. Along x, where the lines of 16 and 8 words lie a multiple
-of eight words apart, word k of every line of a group is in the same bank,
-and the engine reads one word a cycle. Reads and write-backs together come to
+of three and the stall stops every read. Where the lines of a group lie a multiple of
+eight words apart, word k of every line of the group is in the same bank,
+and the engine reads one word a cycle, along x and along y or z alike. Reads and write-backs together come to
 4.2 bank accesses a cycle in restriction and 4.1 in prolongation, about half
 of the eight that the specification's table assumes.
 

@@ -434,8 +434,11 @@ The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over whole passes
 and their waits, so they bound the pass rate from below, but the gap is too
 large to be latency alone. The steady rates of long passes come from
-``test=gridrate`` (run ``grid-rate-1``): 2.87 input words a cycle in
-restriction and 1.38 in prolongation along y and z, 0.94 and 0.76 along x.
+``test=gridrate`` (run ``grid-rate-2``): where the lines of a group lie in
+different banks (along y and z with NX = 32), 2.87 input words a cycle in
+restriction and 1.38 in prolongation; where they share a bank word by word,
+0.94 and 0.76 along x (NX = 32 and 16) and 0.94 and 0.72 along y with
+NX = 2.
 *Fussen-MSM top*, section "Measured read rates", gives the causes.
 
 Coverage

@@ -112,3 +112,4 @@ bench-top-4,5fe3cea,"four new bench tests fail on the RTL of 3fc3574 and pass on
 groute-top-13,5fe3cea,"top global route in clean-7 on 11ee4b6 (clock gate clones, 8 threads): overflow 0; setup -90.1 ps before repair, -55.3 ps after (scan_in[14] into tile 11, res_ready, u_seq.atom_read); shift +59.9 ps after its repair; port registers -39.0 to +33.2 ps SS; not routed",,138921,83,-55.3,-3913.2,-1.9,0,,,7011,4.4,groute-top-13.rst
 signoff-tile-12,5fe3cea,"tile sign-off on clean-7's first tile build with the testbench before the new tests (6 threads): FAIL on record alone (32,745 timed endpoints and one exception with scan_en timed in shift, against 26,192 and 2 on record); every timing check passes in both modes",41372,6205,,5.9,0,2.4,,0,,1415,,clean-7.rst
 signoff-tile-13,5fe3cea,"tile sign-off on clean-7 with the current RTL, testbench and constraints (6 threads): SIGNOFF PASS, 27 passed, scan_en timed in shift, outline goal met",41372,6205,,5.9,0,2.4,,0,,6797,,clean-7.rst
+grid-rate-2,5fe3cea,"bench test=gridrate on the current RTL, now also along y at NX 2: 2.87 and 1.38 words a cycle where a group's lines lie in different banks, 0.94 and 0.76 along x, 0.94 and 0.72 along y at NX 2 where they share a bank",,,,,,,,,,2476,7.5,grid-rate-2.rst
