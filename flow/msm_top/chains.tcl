@@ -79,6 +79,48 @@ proc free_south_track {x_dbu taken} {
 }
 
 # Chain element: {in_iterm x y out_iterm}
+proc is_tile_element {element} {
+  expr {[[[[lindex $element 0] getInst] getMaster] getName] eq "msm_tile"}
+}
+
+# Top flops at both ends of a chain
+# A chain that starts on a tile's pin gives the port's 400 ps functional budget to the wire across
+# the die and the tile's own input path (scan_in[14] into tile 11 was the worst setup endpoint at
+# groute-top-13, -55.3 ps). Where an end is a tile pin, the top flop nearest that end's port moves
+# there, so the port meets a flop by the south edge and the tile is reached from a register.
+proc flops_at_ends {ordered} {
+  foreach end {0 end} {
+    if {![is_tile_element [lindex $ordered $end]]} {
+      continue
+    }
+    set port_x [lindex $ordered $end 1]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach element $ordered {
+      if {![is_tile_element $element]} {
+        set distance [expr {abs([lindex $element 1] - $port_x) + [lindex $element 2]}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "a chain holds only tile chains"
+    }
+    set flop [lindex $ordered $best]
+    set ordered [lreplace $ordered $best $best]
+    if {$end eq "0"} {
+      set ordered [linsert $ordered 0 $flop]
+    } else {
+      lappend ordered $flop
+    }
+  }
+  return $ordered
+}
+
 proc stitch_top_chains {chains axi_chains {column_width 6.0}} {
   global scan_flop_cell edge_pin_layer
   set block [ord::get_db_block]
@@ -128,6 +170,9 @@ proc stitch_top_chains {chains axi_chains {column_width 6.0}} {
     set ordered {}
     foreach element [order_chain [lmap e [lindex $groups $chain] { list $e [lindex $e 1] [lindex $e 2] }] $column_dbu] {
       lappend ordered [lindex $element 0]
+    }
+    if {$chain < $core_chains} {
+      set ordered [flops_at_ends $ordered]
     }
 
     # The chain's ports go on the south edge below its two ends, which lie at the foot of its
