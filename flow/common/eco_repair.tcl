@@ -85,8 +85,9 @@ proc pin_slack {name kind} {
 # input pin on it with the most setup slack, nearest the endpoint among equals: where the short
 # path that fails hold and the long path that sets up share the endpoint but not the branch, the
 # delay lands on the short branch alone. Endpoints on other pins than end_pins (D by default) are
-# left alone, and with a filter the paths for which the command filter, given the path, returns 0. With a setup floor (ps), a cell put in or made slower is taken back where the setup
-# slack at its pin falls below it. Returns the number of cells placed.
+# left alone, and with a filter the paths for which the command filter, given the path, returns 0.
+# With a setup floor (ps), a cell put in or made slower is taken back where the setup slack at its
+# pin falls below it. Returns the number of cells placed.
 proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""} {end_pins {D}}} {
     set block [ord::get_db_block]
     set pads [dict create]
@@ -131,6 +132,14 @@ proc pad_hold_endpoints {margin cells rounds {filter ""} {setup_floor ""} {end_p
         set undone 0
         foreach {end inputs} $todo {
             if {[dict exists $stopped $end]} {
+                continue
+            }
+            # Endpoints behind one shared pin were each given a cell there in the same round, so
+            # up to four delay cells stood in series on u_bank's address logic and 125 cells sat
+            # on failing setup paths with over 40 ps of hold to spare (groute-top-13). An endpoint
+            # that an earlier edit of the round has already cleared is left alone.
+            set hold [pin_slack $end hold]
+            if {$hold ne "" && $hold >= $margin} {
                 continue
             }
             if {[dict exists $pads $end]} {

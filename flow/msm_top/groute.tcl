@@ -141,8 +141,13 @@ set trim_cells [concat $hold_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_AS
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}]
 puts "hold trim: [trim_hold_cells $before_hold $route_setup_margin $hold_margin $trim_cells] cells resized"
 step_time "hold trim"
+set before_pads [placement_snapshot]
 puts "hold pads: [pad_hold_endpoints $d_pin_hold_margin $hold_cells 4 {} 20] delay cells at D-pin hold endpoints"
 step_time "hold pads"
+# A pad is sized for the endpoint that called for it, and later pads and resizes can leave it more
+# delay than the hold of every path through it needs, on a path that fails setup.
+puts "pad trim: [trim_hold_cells $before_pads $route_setup_margin $d_pin_hold_margin $hold_cells] cells resized"
+step_time "pad trim"
 # Paths between clk and axi_clk and paths from input ports lost up to 24 ps of hold from these
 # estimates to the routed layout (rst_n into u_csr.core_ok: +7.0 ps here, -16.7 ps at SS after
 # routing; the register block's read data into the axi_clk flops: down to -6.3 ps; droute-top-3),
