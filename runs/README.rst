@@ -177,3 +177,9 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``groute-top-13.rst``
      - the rebuild's top to global route with the clock gate clones, and
        why it was not routed; picture ``groute-top-13.png``
+   * - ``grid-rate-2.rst``
+     - the steady grid read rate on the current RTL, with the shapes named
+       and the lines of a group sharing a bank along y
+   * - ``chain-ends-1.rst``
+     - the top's chains begun and ended on top flops, and hold pads held to
+       one a shared pin a round, judged at placement, CTS and global route

@@ -92,5 +92,39 @@ block's four flags on the spine at (253.9, 131.2) and (258.8, 140.3) um.
 CTS: ``gate-clones-1`` gives the figures. The first route of the global route
 has no overflow, and before repair setup is -90.08 ps (TNS -6.15 ns), hold
 -19.69 ps, and the shift mode's setup -147.3 ps (the ``scan_en`` chain into
-tile 11's pins) before its repair. After repair setup is -55.3 ps, so the top
-was not routed (``groute-top-13``).
+tile 11's pins) before its repair. After repair setup is -55.3 ps
+(``groute-top-13``), short of the margin that ``est-extract-1`` asks before
+detailed routing.
+
+Top, routed as it stood
+-----------------------
+
+The top was then routed from that database as it stood, so that the current
+RTL and flow have a routed layout for the top's sign-off and the own checks,
+and so that their list of misses, not the estimate's, sets the next fixes.
+The stages ran with ``make final-top THREADS=12`` beside a bench build (3
+threads) and the placement and CTS of ``chain-ends-1`` (3 threads)::
+
+    droute-top   7,128 s, 24.8 GB   8 iterations: 26,306, 4,215, 3,024, 95, 6, 5, 5, 0 violations
+                                    1,017,694 um of wire, 799,989 vias
+    route-top       26 s            fill, 0 antenna violations, 138,921 um2 of cells (83%)
+    eco-top        323 s            1,553 Vt swaps for setup (8 undone for hold), 10 for hold
+    final-top       64 s            layout, SPEF, picture (``final-top-4.png``)
+    gds-top         53 s
+
+The ECO's timing on the extracted routes (SS and FF loaded)::
+
+    before the swaps: setup: worst -80.4 ps, 328 failing endpoints, total -7543.1 ps
+    before the swaps: hold: worst -7.4 ps, 3 failing endpoints, total -13.5 ps
+    after the swaps: setup: worst -38.7 ps, 5 failing endpoints, total -109.0 ps
+    after the swaps: hold: worst -0.2 ps, 1 failing endpoints, total -0.2 ps
+
+Routing cost 25 ps against the estimate of the global route (-55.3 to -80.4
+ps before the swaps), about the margin of ``est-extract-1`` and more. The
+five endpoints left are all port paths: ``scan_in[1]`` into tile 6
+(-38.7 ps, 151 ps of slew at the tile's pin after a BUFx16f), ``scan_in[14]``
+into tile 11 (-37.8 ps), and ``res_ready`` into three bits of
+``u_collect.res_data`` (down to -20.2 ps). The one hold miss is
+``g_grid[4].u_sram.u_macro/wd_in[27]`` (-0.18 ps, at the SRAM's typical-only
+view, an *estimate*).
+

@@ -68,7 +68,10 @@ longer among the worst.
 the end of the stage (tiles and SRAMs full, the spine and hub between them).
 
 The layout is not fit for detailed routing by the margins of
-``est-extract-1`` (15 ps of setup at the estimate), so it was not routed.
+``est-extract-1`` (15 ps of setup at the estimate). It was later routed as
+it stood, to give the current RTL and flow a routed layout for sign-off
+(``clean-7``, section "Top, routed as it stood"): -80.4 ps after extraction,
+-38.7 ps after the Vt swaps.
 The slew repair took four times its time of ``groute-top-12`` (664 s) for a
 similar count of repairs, with 16 legalizations inside the step; the
 machine was shared with the sign-off and a CI trial, and the cause was not
