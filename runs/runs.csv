@@ -113,10 +113,10 @@ groute-top-13,5fe3cea,"top global route in clean-7 on 11ee4b6 (clock gate clones
 signoff-tile-12,5fe3cea,"tile sign-off on clean-7's first tile build with the testbench before the new tests (6 threads): FAIL on record alone (32,745 timed endpoints and one exception with scan_en timed in shift, against 26,192 and 2 on record); every timing check passes in both modes",41372,6205,,5.9,0,2.4,,0,,1415,,clean-7.rst
 signoff-tile-13,5fe3cea,"tile sign-off on clean-7 with the current RTL, testbench and constraints (6 threads): SIGNOFF PASS, 27 passed, scan_en timed in shift, outline goal met",41372,6205,,5.9,0,2.4,,0,,6797,,clean-7.rst
 grid-rate-2,5fe3cea,"bench test=gridrate on the current RTL, now also along y at NX 2: 2.87 and 1.38 words a cycle where a group's lines lie in different banks, 0.94 and 0.76 along x, 0.94 and 0.72 along y at NX 2 where they share a bank",,,,,,,,,,2476,7.5,grid-rate-2.rst
-flat-timing-2,5fe3cea,"flat timing on the final layouts of clean-7: func SS setup -49.6 ps (TNS -114.7 ps; scan_in[1] and scan_in[14] into tiles 6 and 11, res_ready), hold +7.4 ps; func FF hold -15.0 ps on 3 endpoints (tile 0 scan output into u_pass_west.stored[287]); shift SS passes",,,,,-49.6,-114.7,-15.0,,,,1393,7.7,checks-own-7.rst
+flat-timing-2,5fe3cea,"flat timing on the final layouts of clean-7: func SS setup -49.6 ps (TNS -114.7 ps; scan_in[1] and scan_in[14] into tiles 6 and 11, res_ready), hold +7.4 ps; func FF hold -15.0 ps on 3 endpoints (tile 0 scan output into u_pass_west.stored[287]); shift SS passes",,,,-49.6,-114.7,-15.0,,,,1393,7.7,checks-own-7.rst
 place-top-15,5fe3cea,"top placement on the flow of 265de55 (chains begin and end on top flops, 3 threads): worst setup -2.02 ps (fill_valid into u_fill.fill_ready) against -22.76 ps (tile 3's scan_out[7])",,,,-2.0,-2.6,,,,,720,3.7,chain-ends-1.rst
 cts-top-19,5fe3cea,"top tree and CTS on place-top-15 (3 threads): -34.26 ps, TNS -0.33 ns; hold -3.49 ps",,,,-34.3,-330.3,-3.5,,,,1879,4.3,chain-ends-1.rst
 groute-top-14,5fe3cea,"top global route on the flow of 4a242f6 (hold pads one to a shared pin, 8 threads): overflow 0; -82.0 ps before repair, -69.5 ps after (u_fill.queue_head into u_grid.readout_second), TNS -3.44 ns; hold -22.7 ps after the last slew repair (g_atom[2] pins, estimate); no scan port path among the misses; not routed",,,,-69.5,-3436.6,-22.7,0,,,8253,4.4,chain-ends-1.rst
 droute-top-5,5fe3cea,"detailed route of groute-top-13's database as it stood (12 threads, 8 iterations): 0 violations, 1,017,694 um of wire, 799,989 vias",,,,,,,,0,,7128,24.8,clean-7.rst
 eco-top-4,5fe3cea,"Vt-swap ECO on the routed top of clean-7 (extracted; SS and FF): setup -80.4 ps on 328 endpoints before 1,553 swaps, -38.7 ps on 5 after; hold -7.4 -> -0.2 ps after 10 hold swaps",,138921,83,-38.7,-109.0,-0.2,,0,,323,3.4,clean-7.rst
-checks-own-7,5fe3cea,"own checks on the final layouts of clean-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.0%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (275.4 ps worst at SS); all pass",,,,,,,,,,615,7.7,checks-own-7.rst
+checks-own-7,5fe3cea,"own checks on the final layouts of clean-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.0%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (275.4 ps worst at SS); all pass",,,,,,,,,,615,,checks-own-7.rst
