@@ -173,7 +173,10 @@ memory are those of the stage alone; each record gives its thread count.
        placement without, and the register block's flags on the spine
    * - ``clean-7.rst``
      - the rebuild of both levels with the four mends: timeline, the tile's
-       sign-off, and the top to global route
+       sign-off, the top to global route, routed as it stood, its ECO,
+       sign-off and power runs; picture ``final-top-4.png``
+   * - ``checks-own-7.rst``
+     - the own checks and flat timing on the final layouts of ``clean-7``
    * - ``groute-top-13.rst``
      - the rebuild's top to global route with the clock gate clones, and
        why it was not routed; picture ``groute-top-13.png``

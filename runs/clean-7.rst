@@ -128,3 +128,43 @@ into tile 11 (-37.8 ps), and ``res_ready`` into three bits of
 ``g_grid[4].u_sram.u_macro/wd_in[27]`` (-0.18 ps, at the SRAM's typical-only
 view, an *estimate*).
 
+
+Top sign-off (``signoff-top-5``)
+--------------------------------
+
+``signoff run -j 7 signoff/msm_top.toml`` on the final top, 10,484 s beside
+the global route of ``chain-ends-1`` and the power runs::
+
+    PASS  lvs          7 of 7 items passed, 3079 s
+    PASS  parasitics   3 of 3 items passed, 7780 s
+    PASS  electrical   13 of 13 items passed, 7780 s
+    FAIL  slack        33 of 36 items passed, 7782 s
+            fail setup/func/SS: -0.037157 ns (at least 0), scan_in[1] to g_tile[6].u_tile/scan_in[1]; 4 of 32001 endpoints miss, by 0.1011 ns in all
+            fail hold/func/FF: -0.000185 ns (at least 0), u_bank.grid_source_n[1][6]$_DFF_P_/QN to g_grid[4].u_sram.u_macro/wd_in[27]; 1 of 32001 endpoints miss, by 0.000185 ns in all
+            fail hold/shift/FF: -0.000185 ns (at least 0), u_bank.grid_source_n[1][6]$_DFF_P_/QN to g_grid[4].u_sram.u_macro/wd_in[27]; 1 of 46846 endpoints miss, by 0.000185 ns in all
+    PASS  coverage     3 of 3 items passed, 7787 s
+    PASS  bench        16 of 16 items passed, 7867 s
+    PASS  gatesim      24 of 24 items passed, 8440 s
+    PASS  ir           2 of 2 items passed, 8500 s
+    PASS  clocks       16 of 16 items passed, 8743 s
+    PASS  routing      6 of 6 items passed, 9318 s
+    PASS  mutants      2 of 2 items passed, 9805 s
+    PASS  drc          3 of 3 items passed, 10484 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       21 of 23 items passed, 0 s
+            fail exceptions: 1, recorded as 2 (within 0.02)
+            fail timed_endpoints: 79789, recorded as 64806 (within 1.3e+03)
+    SIGNOFF FAIL msm_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Timing agrees with the ECO's to 1.5 ps: the four setup misses are the port
+paths named above, and the hold miss is the SRAM pin the ECO left at -0.18
+ps (an *estimate*). Electrical passes, where ``clean-4`` had one net at 336
+ps of slew. The record's two misses come from ``scan_en`` being timed in the
+shift mode (``b1a6c93``): one exception fewer and 14,983 more timed
+endpoints; ``runs/signoff.csv`` now holds the new figures. Port registers
+reach +32.5 ps at SS and +34.0 ps at FF after the mean (44.45 ps allowed),
+IR drop 2.48% on VDD and 1.85% on VSS (*estimate*), 210.79 mW (189.36 mW of
+it the SRAMs' typical figure), coverage 99.75% and 98.69%, mutants 96.7% and
+90%. The power runs for idle and quarter load on both levels (47 to 51 min
+each on 2 threads) and ``make power-ratios`` give idle 14.5% and quarter
+load 36.3% of the 130.9 mW of standard cells at full load.

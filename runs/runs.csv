@@ -120,3 +120,5 @@ groute-top-14,5fe3cea,"top global route on the flow of 4a242f6 (hold pads one to
 droute-top-5,5fe3cea,"detailed route of groute-top-13's database as it stood (12 threads, 8 iterations): 0 violations, 1,017,694 um of wire, 799,989 vias",,,,,,,,0,,7128,24.8,clean-7.rst
 eco-top-4,5fe3cea,"Vt-swap ECO on the routed top of clean-7 (extracted; SS and FF): setup -80.4 ps on 328 endpoints before 1,553 swaps, -38.7 ps on 5 after; hold -7.4 -> -0.2 ps after 10 hold swaps",,138921,83,-38.7,-109.0,-0.2,,0,,323,3.4,clean-7.rst
 checks-own-7,5fe3cea,"own checks on the final layouts of clean-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.0%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (275.4 ps worst at SS); all pass",,,,,,,,,,615,,checks-own-7.rst
+signoff-top-5,5fe3cea,"complete sign-off run of the final top of clean-7 (7 threads): SIGNOFF FAIL, 28 passed; slack fails (setup -37.2 ps at SS on 4 port endpoints, hold -0.2 ps at FF at SRAM 4's wd_in[27], estimate), record fails on timed endpoints and exceptions with scan_en timed; electrical, drc, lvs, ir 2.48%, clocks, goals pass",64517,11291,83.3,-37.2,-101.1,-0.2,,0,4.0,10484,,clean-7.rst
+power-table-2,5fe3cea,"power runs on the final layouts of clean-7 (idle and quarter load, 2 threads each) and make power-ratios: standard cells 130.90, 18.93 and 47.56 mW (14.5% and 36.3%), SRAMs 189.36 mW in the top's run (estimate)",,,,,,,,,,3083,,clean-7.rst

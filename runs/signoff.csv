@@ -33,11 +33,11 @@ msm_top,cell_area_um2,11110.6
 msm_top,core_area_um2,166439
 msm_top,die_area_um2,168325
 msm_top,excepted_endpoints,0
-msm_top,exceptions,2
+msm_top,exceptions,1
 msm_top,hold_slack_ns,-0.001144
 msm_top,period_ns,0.889
 msm_top,power_mw,210.671
 msm_top,setup_slack_ns,-0.047304
 msm_top,synth_cells,49766
-msm_top,timed_endpoints,64806
+msm_top,timed_endpoints,79789
 msm_top,wire_length_um,1.02092e+06
