@@ -41,7 +41,7 @@ endef
 .NOTPARALLEL:
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile groute-tile droute-tile route-tile eco-tile final-tile views-tile abstract-tile early-views-tile synth-top floorplan-top place-top \
-	groute-top droute-top route-top eco-top final-top views-top tree-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
+	groute-top gclose-top droute-top route-top eco-top final-top views-top tree-top cts-top ir-top early-tile early-top checks checks-tile checks-top ci-flow ci cases-check clean FORCE
 
 all: place-tile early-views-tile
 
@@ -148,6 +148,7 @@ place-top: $(TOP)/place.odb
 tree-top: $(TOP)/tree.odb
 cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
+gclose-top: $(TOP)/gclose.odb
 droute-top: $(TOP)/droute.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
@@ -189,7 +190,13 @@ $(TOP)/groute.odb: $(TOP)/cts.odb FORCE
 		$(addprefix flow/msm_top/,config.tcl groute.tcl pass.tcl) constraints/msm_top.func.sdc,\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/groute.tcl,$(TOP)/groute.log)
 
-$(TOP)/droute.odb: $(TOP)/groute.odb FORCE
+# Setup and hold once more on the routes that detailed routing follows
+$(TOP)/gclose.odb: $(TOP)/groute.odb FORCE
+	$(call stage,gclose-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl flow/common/eco_repair.tcl \
+		$(addprefix flow/msm_top/,config.tcl gclose.tcl) constraints/msm_top.func.sdc constraints/msm_top.shift.sdc,\
+		env LEVEL=msm_top $(OPENROAD) flow/msm_top/gclose.tcl,$(TOP)/gclose.log)
+
+$(TOP)/droute.odb: $(TOP)/gclose.odb FORCE
 	$(call stage,droute-top,$< $(common) flow/common/cts.tcl flow/common/route.tcl \
 		$(addprefix flow/msm_top/,config.tcl droute.tcl),\
 		env LEVEL=msm_top $(OPENROAD) flow/msm_top/droute.tcl,$(TOP)/droute.log)

@@ -1,9 +1,9 @@
-# msm_top detailed route: groute.odb -> droute.odb
+# msm_top detailed route: gclose.odb -> droute.odb
 
 set level msm_top
 set corners {SS}
 set out build/$level
-read_db $out/groute.odb
+read_db $out/gclose.odb
 source flow/common/setup.tcl
 source flow/common/cts.tcl
 source flow/common/route.tcl

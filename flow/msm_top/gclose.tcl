@@ -1,0 +1,92 @@
+# msm_top closing repair on the global routes: groute.odb -> gclose.odb
+#
+# The global-route stage repairs setup before its hold repair, hold pads, pass-input spread,
+# legalization, two incremental routes and last slew repair, and none of those steps looks at
+# setup or hold again. In chain-ends-1 (groute-top-14) they took the setup slack from -13.6 ps
+# after the setup repair to -69.5 ps at the stage's end (u_fill.queue_head into
+# u_grid.readout_second, every cell on the path still RVT; u_grid.row_last into read_rows), and the
+# last slew repair left -22.7 ps of hold at an SRAM data pin with no hold repair after it. This
+# stage repairs setup and hold once more on the routes that detailed routing will follow, moves
+# only the cells that it adds or resizes, and routes their nets again incrementally.
+
+set level msm_top
+set corners {SS FF}
+set out build/$level
+suppress_message STA 1111
+read_db $out/groute.odb
+source flow/common/setup.tcl
+source flow/common/cts.tcl
+source flow/common/route.tcl
+source flow/common/eco_repair.tcl
+source flow/$level/config.tcl
+set ::clock_tree_built 1
+set step_start [clock seconds]
+proc step_time {label} {
+  puts [format "time: %s at %d s" $label [expr {[clock seconds] - $::step_start}]]
+}
+read_functional_constraints constraints/$level.func.sdc 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The global-route stage's margins (est-extract-1): 15 ps of setup for the step from these
+# estimates to the extracted layout. Hold repair and the pads here take only endpoints under
+# close_hold_margin, the new misses that the steps after the global-route stage's hold repair
+# made: its pads already hold every D pin that they could to 25 ps, and 5,811 endpoints stayed
+# under that there, most of them held back by their setup. The SRAM pins are no D pins, so
+# repair_timing takes them.
+set route_setup_margin 15
+set close_hold_margin 10
+set close_setup_floor 15
+
+# A new global route of the stage's placement. The routes that read_db restores from the stored
+# guides gave the same worst slack as the global-route stage's end (-69.95 against -69.50 ps) but
+# twice its total (-7.41 against -3.44 ns); the new route is the one detailed routing follows.
+# The router writes a congestion report only where a gcell overflows, and any overflow stops here.
+file delete -force $out/congestion_close.rpt
+global_route -allow_congestion -congestion_report_file $out/congestion_close.rpt
+if {[file exists $out/congestion_close.rpt]} {
+  error "global route left overflow, see $out/congestion_close.rpt"
+}
+step_time "route"
+estimate_parasitics -global_routing
+report_stage_timing constraints/$level.func.sdc $out gclose_before
+step_time "timing before repair"
+
+global_route -start_incremental
+set before [placement_snapshot]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+step_time "setup repair"
+unset_dont_use [get_lib_cells $hold_cells]
+read_functional_constraints constraints/$level.func.sdc 1
+repair_timing -hold -hold_margin $close_hold_margin -repair_tns 100 -max_buffer_percent 5
+step_time "hold repair"
+puts "hold pads: [pad_hold_endpoints $close_hold_margin $hold_cells 3 {} $close_setup_floor {D SI}] delay cells at endpoints under $close_hold_margin ps of hold"
+set_dont_use [get_lib_cells $hold_cells]
+read_functional_constraints constraints/$level.func.sdc 0
+step_time "hold pads"
+repair_shift_mode constraints/$level.func.sdc $close_hold_margin
+step_time "shift mode"
+
+# Only the cells that the repairs added or resized move; the incremental route stops on overflow.
+set changed [changed_instances $before]
+puts "closing repair: [llength $changed] cells added, resized or moved"
+global_connect
+legalize_changed_cells $before
+global_route -end_incremental
+step_time "route after repair"
+estimate_parasitics -global_routing
+
+# Reports
+report_clock_skew
+report_port_register_skew clk
+report_port_register_skew axi_clk
+report_clock_slew clk 60
+report_clock_slew axi_clk 60
+report_check_types -max_slew -max_capacitance -violators
+report_stage_timing constraints/$level.func.sdc $out gclose
+check_placement -verbose
+report_design_area
+write_db $out/gclose.odb
+step_time "reports"
