@@ -35,10 +35,14 @@ foreach {layer adjustment} $layer_adjustments {
 # close_hold_margin, the new misses that the steps after the global-route stage's hold repair
 # made: its pads already hold every D pin that they could to 25 ps, and 5,811 endpoints stayed
 # under that there, most of them held back by their setup. The SRAM pins are no D pins, so
-# repair_timing takes them.
+# repair_timing takes them. Setup and hold are repaired with the scan enable held, as at the
+# global-route stage.
 set route_setup_margin 15
+set d_pin_hold_margin 25
 set close_hold_margin 10
 set close_setup_floor 15
+set trim_cells [concat $hold_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}]
 
 # A new global route of the stage's placement. The routes that read_db restores from the stored
 # guides gave the same worst slack as the global-route stage's end (-69.95 against -69.50 ps) but
@@ -56,16 +60,24 @@ step_time "timing before repair"
 
 global_route -start_incremental
 set before [placement_snapshot]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+# Delay cells on paths short of setup whose hold has room, made faster first: on the new routes,
+# fill_data[67] into u_fill.beat[195] ran through three delay cells in series.
+puts "delay cell trim: [trim_hold_cells [dict create] $route_setup_margin $d_pin_hold_margin $hold_cells] cells resized"
+step_time "delay cell trim"
+# Buffer removal stays off: in the first run of this stage it took out 153 hold pads and 16 hold
+# buffers as setup moves, and the hold repair after it put an HB4 in front of a 22-load branch of
+# res_ready (-92.8 ps of setup at u_collect.res_data[102]).
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
 step_time "setup repair"
 unset_dont_use [get_lib_cells $hold_cells]
-read_functional_constraints constraints/$level.func.sdc 1
+set before_hold [placement_snapshot]
 repair_timing -hold -hold_margin $close_hold_margin -repair_tns 100 -max_buffer_percent 5
 step_time "hold repair"
-puts "hold pads: [pad_hold_endpoints $close_hold_margin $hold_cells 3 {} $close_setup_floor {D SI}] delay cells at endpoints under $close_hold_margin ps of hold"
-set_dont_use [get_lib_cells $hold_cells]
-read_functional_constraints constraints/$level.func.sdc 0
+puts "pads: [pad_hold_endpoints $close_hold_margin $hold_cells 3 {} $close_setup_floor {D SI}] delay cells at endpoints under $close_hold_margin ps of hold"
 step_time "hold pads"
+puts "hold trim: [trim_hold_cells $before_hold $route_setup_margin $close_hold_margin $trim_cells] cells resized"
+set_dont_use [get_lib_cells $hold_cells]
+step_time "hold trim"
 repair_shift_mode constraints/$level.func.sdc $close_hold_margin
 step_time "shift mode"
 
