@@ -60,15 +60,18 @@ step_time "timing before repair"
 
 global_route -start_incremental
 set before [placement_snapshot]
-# Delay cells on paths short of setup whose hold has room, made faster first: on the new routes,
-# fill_data[67] into u_fill.beat[195] ran through three delay cells in series.
-puts "delay cell trim: [trim_hold_cells [dict create] $route_setup_margin $d_pin_hold_margin $hold_cells] cells resized"
-step_time "delay cell trim"
 # Buffer removal stays off: in the first run of this stage it took out 153 hold pads and 16 hold
 # buffers as setup moves, and the hold repair after it put an HB4 in front of a 22-load branch of
 # res_ready (-92.8 ps of setup at u_collect.res_data[102]).
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
 step_time "setup repair"
+# Delay cells on paths still short of setup whose hold has room are made faster, and setup is
+# repaired again on what that frees: on the new routes, fill_data[67] into u_fill.beat[195] ran
+# through three delay cells in series. A cell resized ahead of the first repair_timing in the
+# incremental route stops that repair with EST-0104.
+puts "delay cell trim: [trim_hold_cells [dict create] $route_setup_margin $d_pin_hold_margin $hold_cells] cells resized"
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
+step_time "delay cell trim"
 unset_dont_use [get_lib_cells $hold_cells]
 set before_hold [placement_snapshot]
 repair_timing -hold -hold_margin $close_hold_margin -repair_tns 100 -max_buffer_percent 5
