@@ -84,6 +84,24 @@ step_time "hold trim"
 repair_shift_mode constraints/$level.func.sdc $close_hold_margin
 step_time "shift mode"
 
+# Slew on the new routes
+# gclose-3 ended with u_grid.stage_tile[0]/D at 342 ps against 320. The clock gates are released
+# for this repair alone, as at the global-route stage (RSZ-3006 on a gate's SE pin).
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend gates $inst
+  }
+}
+read_functional_constraints constraints/$level.func.sdc 1
+repair_design -slew_margin 35
+read_functional_constraints constraints/$level.func.sdc 0
+foreach inst $gates {
+  $inst setDoNotTouch 1
+}
+step_time "slew repair"
+
 # Only the cells that the repairs added or resized move; the incremental route stops on overflow.
 set changed [changed_instances $before]
 puts "closing repair: [llength $changed] cells added, resized or moved"
