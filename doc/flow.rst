@@ -58,9 +58,15 @@ the previous database) differs from the stamp stored beside its output.
      - ``groute.odb``: global routes, repair on the routes, congestion;
        at the top, overflow up to ``groute_overflow_limit`` goes on to
        detailed route, and more stops the stage
+   * - ``gclose-top``
+     - ``flow/msm_top/gclose.tcl``
+     - ``groute.odb``
+     - ``gclose.odb``: a new global route, setup, hold and slew repaired on
+       it, the changed cells legalized and their nets routed again; any
+       overflow stops the stage
    * - ``droute-tile``, ``droute-top``
      - ``flow/<level>/droute.tcl``
-     - ``groute.odb``
+     - ``groute.odb`` (tile), ``gclose.odb`` (top)
      - ``droute.odb``: detailed routes
    * - ``route-tile``, ``route-top``
      - ``flow/<level>/route.tcl``
@@ -419,6 +425,16 @@ the routed wires and -48.6 ps after the Vt swaps, and the three misses
 left include one that no stage repairs: the top's input buffer on a scan
 input drives 37 fF of wire into a tile's pin, since the tile's Liberty
 view gives its pins no slew limit.
+
+At the top, the hold repair, pads, pass-input spread and the last slew
+repair of the global-route stage all follow its setup repair, and none of
+them looks at setup again, so the stage can end far below the slack that
+its setup repair reached (-13.6 ps after that repair, -69.5 ps at the end;
+run ``groute-top-14``). The closing stage (``gclose-top``) routes the
+placement again and repairs setup with buffer removal off, since removal
+takes out hold pads as setup moves. It then resizes delay cells on paths
+still short of setup, repairs the hold misses under 10 ps, the shift mode
+and slew, and moves only the cells that it changed (run ``gclose-1``).
 
 The sign-off configuration lists scan under ``[[inserted]]``, holding
 ``scan_en`` at 0 and naming ``scan_in*`` and ``scan_out*`` as rewired ports.

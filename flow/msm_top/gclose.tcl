@@ -81,26 +81,31 @@ step_time "hold pads"
 puts "hold trim: [trim_hold_cells $before_hold $route_setup_margin $close_hold_margin $trim_cells] cells resized"
 set_dont_use [get_lib_cells $hold_cells]
 step_time "hold trim"
-repair_shift_mode constraints/$level.func.sdc $close_hold_margin
-step_time "shift mode"
-
 # Slew on the new routes
-# gclose-3 ended with u_grid.stage_tile[0]/D at 342 ps against 320. The clock gates are released
-# for this repair alone, as at the global-route stage (RSZ-3006 on a gate's SE pin).
-set gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend gates $inst
+# The clock gates are released for these repairs alone, as at the global-route stage (RSZ-3006
+# on a gate's SE pin). gclose-3 ended with u_grid.stage_tile[0]/D at 342 ps against 320.
+proc repair_slew {sdc} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend gates $inst
+    }
+  }
+  read_functional_constraints $sdc 1
+  repair_design -slew_margin 35
+  read_functional_constraints $sdc 0
+  foreach inst $gates {
+    $inst setDoNotTouch 1
   }
 }
-read_functional_constraints constraints/$level.func.sdc 1
-repair_design -slew_margin 35
-read_functional_constraints constraints/$level.func.sdc 0
-foreach inst $gates {
-  $inst setDoNotTouch 1
-}
+repair_slew constraints/$level.func.sdc
 step_time "slew repair"
+
+# Shift mode after the slew repair, which buffers the scan-enable tree too (gclose-4: shift setup
+# 5.5 ps before it, -14.8 ps after)
+repair_shift_mode constraints/$level.func.sdc $close_hold_margin
+step_time "shift mode"
 
 # Only the cells that the repairs added or resized move; the incremental route stops on overflow.
 set changed [changed_instances $before]
@@ -109,6 +114,17 @@ global_connect
 legalize_changed_cells $before
 global_route -end_incremental
 step_time "route after repair"
+estimate_parasitics -global_routing
+
+# Slew on the final routes
+# The new routes of the repaired nets moved the estimates again (gclose-4: place14569/A at 347 ps).
+set before_last [placement_snapshot]
+global_route -start_incremental
+repair_slew constraints/$level.func.sdc
+global_connect
+legalize_changed_cells $before_last
+global_route -end_incremental
+step_time "last slew repair"
 estimate_parasitics -global_routing
 
 # Reports
