@@ -861,6 +861,9 @@ module msm_tb;
         for (int a = 0; a < 3; a++) force_sum[i][a] = 0;
       end
       index = ring_read + n;
+
+      // Kept as a loop: 27 copies of the inlined pair arithmetic make the simulator's C++ slow to compile
+      /*verilator unroll_disable*/
       for (int k = 0; k < 27; k++) begin
         for (int j = 0; j < pass_cells[p][k]; j++) begin
           if (compute) for (int i = 0; i < n; i++) pair_force(home[i], ring_words[index], k, force_sum[i]);
@@ -1054,6 +1057,7 @@ module msm_tb;
         int seen;
         index_in_ring = ring_read + pass_home[0];
         seen = 0;
+        /*verilator unroll_disable*/
         for (int k = 0; k < 27; k++) begin
           for (int j = 0; j < pass_cells[0][k]; j++) begin
             r2 = distance(home, ring_words[index_in_ring], k) >> 4;
@@ -1564,6 +1568,11 @@ module msm_tb;
   endtask
 
   task automatic run_resets();
+    string names [4];
+    int phases_at [4];
+    bit axi_resets [4];
+    bit during_results [4];
+    bit hold_results [4];
 
     // s_axi_aresetn alone while the core runs a case, once in its fill and once in its results
     fork
@@ -1578,10 +1587,14 @@ module msm_tb;
     axi_reset_in_traffic(1);
     while (case_active) step();
 
-    reset_in_case("workload", 0, 1'b0, 1'b1, 1'b0);
-    reset_in_case("backpressure", 1, 1'b1, 1'b1, 1'b1);
-    reset_in_case("small", 1, 1'b0, 1'b0, 1'b0);
-    reset_in_case("small", 0, 1'b1, 1'b0, 1'b0);
+    // rst_n in four cases, from a table, so that the simulator's C++ holds one copy of the case run
+    names = '{"workload", "backpressure", "small", "small"};
+    phases_at = '{0, 1, 1, 0};
+    axi_resets = '{1'b0, 1'b1, 1'b0, 1'b1};
+    during_results = '{1'b1, 1'b1, 1'b0, 1'b0};
+    hold_results = '{1'b0, 1'b1, 1'b0, 1'b0};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) reset_in_case(names[i], phases_at[i], axi_resets[i], during_results[i], hold_results[i]);
   endtask
 
   task automatic run_idle();
@@ -2555,39 +2568,160 @@ module msm_tb;
              reset_offsets - 1, cleared, kept);
   endtask
 
+  // Test processes
+  // Each test runs in a process of its own, which waits for test_select to name it and clears it at the end.
+  // With every test inlined into one process, the simulator's C++ for that process is a single function of
+  // over a million lines that takes half an hour to compile.
+  typedef enum int {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_CELLS,
+    TEST_GRID,
+    TEST_MODE,
+    TEST_BACKPRESSURE,
+    TEST_QUARTER,
+    TEST_AXI,
+    TEST_RESETS,
+    TEST_EMPTY,
+    TEST_IDLE,
+    TEST_QUARTERLOAD,
+    TEST_GRIDRATE,
+    TEST_PROLONG_X,
+    TEST_PASS_RATE,
+    TEST_STATUS_DONE,
+    TEST_AXI_RESET
+  } test_kind;
+
+  test_kind test_select = TEST_NONE;
+
+  initial forever begin
+    wait (test_select == TEST_WORKLOAD);
+    run_workload();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_CELLS);
+    run_case("cells", 1'b0);
+    report_rate("cells");
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_GRID);
+    run_case("grid", 1'b0);
+    run_grid_sequence(10);
+    run_single_tile_passes();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_MODE);
+    run_case("mode", 1'b0);
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_BACKPRESSURE);
+    run_backpressure();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_QUARTER);
+    run_case("quarter", 1'b0);
+    report_rate("quarter");
+
+    // Both configurations through one call, so that the simulator's C++ holds one copy of the phase run
+    /*verilator unroll_disable*/
+    for (int kind = OWN_ZERO; kind <= OWN_RANDOM; kind++) begin
+      run_own_config("quarter", kind, kind == OWN_ZERO ? 32'h043 : ~32'h043 & ((32'h1 << tile_count) - 1));
+    end
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_AXI);
+    run_axi();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_RESETS);
+    run_resets();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_EMPTY);
+    run_empty();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_IDLE);
+    run_idle();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_QUARTERLOAD);
+    run_quarterload();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_GRIDRATE);
+    run_grid_rate();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_PROLONG_X);
+    run_long_x_lines();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_PASS_RATE);
+    run_pass_rate();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_STATUS_DONE);
+    run_status_done();
+    test_select = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_select == TEST_AXI_RESET);
+    run_axi_reset();
+    test_select = TEST_NONE;
+  end
+
   // A run takes one test or a list of them separated by commas
   task automatic run_test(input string test);
     case (test)
-      "workload": run_workload();
-      "cells": begin
-        run_case("cells", 1'b0);
-        report_rate("cells");
-      end
-      "grid": begin
-        run_case("grid", 1'b0);
-        run_grid_sequence(10);
-        run_single_tile_passes();
-      end
-      "mode": run_case("mode", 1'b0);
-      "backpressure": run_backpressure();
-      "quarter": begin
-        run_case("quarter", 1'b0);
-        report_rate("quarter");
-        run_own_config("quarter", OWN_ZERO, 32'h043);
-        run_own_config("quarter", OWN_RANDOM, ~32'h043 & ((32'h1 << tile_count) - 1));
-      end
-      "axi": run_axi();
-      "resets": run_resets();
-      "empty": run_empty();
-      "idle": run_idle();
-      "quarterload": run_quarterload();
-      "gridrate": run_grid_rate();
-      "prolong_x": run_long_x_lines();
-      "pass_rate": run_pass_rate();
-      "status_done": run_status_done();
-      "axi_reset": run_axi_reset();
+      "workload": test_select = TEST_WORKLOAD;
+      "cells": test_select = TEST_CELLS;
+      "grid": test_select = TEST_GRID;
+      "mode": test_select = TEST_MODE;
+      "backpressure": test_select = TEST_BACKPRESSURE;
+      "quarter": test_select = TEST_QUARTER;
+      "axi": test_select = TEST_AXI;
+      "resets": test_select = TEST_RESETS;
+      "empty": test_select = TEST_EMPTY;
+      "idle": test_select = TEST_IDLE;
+      "quarterload": test_select = TEST_QUARTERLOAD;
+      "gridrate": test_select = TEST_GRIDRATE;
+      "prolong_x": test_select = TEST_PROLONG_X;
+      "pass_rate": test_select = TEST_PASS_RATE;
+      "status_done": test_select = TEST_STATUS_DONE;
+      "axi_reset": test_select = TEST_AXI_RESET;
       default: fail($sformatf("unknown test %s", test));
     endcase
+    wait (test_select == TEST_NONE);
   endtask
 
   // Watchdog
