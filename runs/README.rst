@@ -186,3 +186,9 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``chain-ends-1.rst``
      - the top's chains begun and ended on top flops, and hold pads held to
        one a shared pin a round, judged at placement, CTS and global route
+   * - ``gclose-1.rst``
+     - a closing setup, hold and slew repair on a new global route before
+       the top's detailed route, its buffer removal turned off
+   * - ``tb-build-1.rst``
+     - the bench's C++ split by test, so that a bench build takes minutes,
+       and the CI time after it (``ci-3``)

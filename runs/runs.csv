@@ -122,3 +122,11 @@ eco-top-4,5fe3cea,"Vt-swap ECO on the routed top of clean-7 (extracted; SS and F
 checks-own-7,5fe3cea,"own checks on the final layouts of clean-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.0%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (275.4 ps worst at SS); all pass",,,,,,,,,,615,,checks-own-7.rst
 signoff-top-5,5fe3cea,"complete sign-off run of the final top of clean-7 (7 threads): SIGNOFF FAIL, 28 passed; slack fails (setup -37.2 ps at SS on 4 port endpoints, hold -0.2 ps at FF at SRAM 4's wd_in[27], estimate), record fails on timed endpoints and exceptions with scan_en timed; electrical, drc, lvs, ir 2.48%, clocks, goals pass",64517,11291,83.3,-37.2,-101.1,-0.2,,0,4.0,10484,,clean-7.rst
 power-table-2,5fe3cea,"power runs on the final layouts of clean-7 (idle and quarter load, 2 threads each) and make power-ratios: standard cells 130.90, 18.93 and 47.56 mW (14.5% and 36.3%), SRAMs 189.36 mW in the top's run (estimate)",,,,,,,,,,3083,,clean-7.rst
+gclose-1,5fe3cea,"closing repair on a new global route of chain-ends-1's placement (flow of 3d3b348, 8 threads): -46.3 ps before repair; its setup repair removed 153 hold pads and 16 hold buffers and the hold repair then put an HB4 on a 22-load branch of res_ready: -92.8 ps, TNS -1.12 ns, hold +10.0 ps",,138920,83,-92.8,-1115.8,10.0,0,,,1321,,gclose-1.rst
+gclose-3,5fe3cea,"closing repair with buffer removal off and the delay-cell trim after the first setup repair (flow of 383dcfd; gclose-2 stopped with EST-0104): -24.0 ps, TNS -0.19 ns, hold +10.0 ps, 2 pins over the slew limit",,138934,83,-24.0,-187.5,10.0,0,,,1062,,gclose-1.rst
+gclose-4,5fe3cea,"closing repair with a slew repair (flow of 5960721): -26.7 ps, TNS -0.19 ns, hold +6.7 ps, shift setup -14.8 ps after the slew repair buffered the scan-enable tree, 1 pin over the slew limit",,138949,83,-26.7,-189.8,6.7,0,,,1944,,gclose-1.rst
+gclose-5,5fe3cea,"closing repair with the shift mode after the slew repair and a last slew repair (flow of 5902171): -26.7 ps, TNS -0.19 ns (clock-gate enables, res_ready, fill_data, east_in), hold +6.7 ps, shift +41.3/+6.7 ps, no slew miss; went on to detailed routing",,138951,83,-26.7,-189.8,6.7,0,,,2383,4.3,gclose-1.rst
+tb-build-1,5fe3cea,"bench split into one process per test with the 27-cell loops kept rolled: largest generated file 3.9 MB against 122 MB, compile 245-265 s against about 37 min on 3 jobs; the twelve design.json runs give the same logs",,,,,,,,,,,,tb-build-1.rst
+ci-3,5fe3cea,"CI on a clean clone of 3e58d38 with an empty HOME, beside the top's closing repair: 8 passed, 0 failed",,,,,,,,,,745,,tb-build-1.rst
+signoff-tile-14,5fe3cea,"tile sign-off on clean-7's layout with the bench of 3e58d38 (4 threads): SIGNOFF PASS, 28 passed, coverage 100/100, mutants 93.3% and 95%, setup +5.9 ps, hold +2.4 ps",41372,6205,,5.9,0,2.4,,0,,2458,,tb-build-1.rst
+droute-top-6,5fe3cea,"detailed route of gclose-5 (14 threads): 26,032 violations after the first iteration; stopped unfinished in the second",,,,,,,,,,,,gclose-1.rst
