@@ -100,8 +100,12 @@ The chip-level analysis should count each SRAM at 3.5 mW.
 Known misses
 ------------
 
-The block is not signed off at the top level. The open items, each with
-its figure and run, are listed in ``signoff/pending`` and in the README's
-status table: setup, hold and slew on the last routed top, the port
-registers at FF, flat timing across the tile edge, the grid read rate
-against the specification's table, and CI time.
+Both levels pass the sign-off command on the current RTL and layouts. The
+open items, each with its figure and run, are listed in ``signoff/pending``
+and in the README's status table: the top's port registers against the
+plan's 30 ps, hold at FF in flat timing across the tile edge (one path from
+a tile's output into the top), a single ``make signoff`` from an empty
+checkout within a session, and the grid read rate against the
+specification's table. The top's figures for the SRAM paths, power and IR
+drop rest on the SRAM's typical-only view and are estimates; the IR drop
+is 0.0009 points inside its 2.5%.

@@ -192,3 +192,7 @@ memory are those of the stage alone; each record gives its thread count.
    * - ``tb-build-1.rst``
      - the bench's C++ split by test, so that a bench build takes minutes,
        and the CI time after it (``ci-3``)
+   * - ``signoff-top-7.rst``
+     - the top of ``gclose-5`` routed, its ECO, the top signed off beside
+       the tile's run, the own checks and flat timing; picture
+       ``final-top-5.png``

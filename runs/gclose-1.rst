@@ -55,10 +55,10 @@ incremental route left ``place14569/A`` at 347 ps.
 repair (one endpoint) and slew once more on the final routes (9 nets, 12
 buffers). It ends with no pin over the slew limit and the shift mode clear,
 at the same setup as ``gclose-4``. Its detailed route (``droute-top-6``,
-14 threads) was stopped in its second iteration, after 26,032 violations
-at the end of the first (26,306 in ``droute-top-5``), since it could not
-end within the time left to this record; ``droute-top-5`` had needed 8
-iterations and 1 h 59 min. Its worst setup is still short of the 15 ps
+14 threads) had 26,032 violations at the end of its first iteration
+(26,306 in ``droute-top-5``) when this record was first written; it ran
+on and ended with none after 8 iterations in 7,053 s. Its route, ECO and
+sign-off are in ``signoff-top-7.rst``. Its worst setup is still short of the 15 ps
 margin of ``est-extract-1``, but on endpoints that this stage cannot mend
 (below), and the TNS is a twentieth of ``groute-top-14``'s.
 

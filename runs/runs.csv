@@ -129,4 +129,10 @@ gclose-5,5fe3cea,"closing repair with the shift mode after the slew repair and a
 tb-build-1,5fe3cea,"bench split into one process per test with the 27-cell loops kept rolled: largest generated file 3.9 MB against 122 MB, compile 245-265 s against about 37 min on 3 jobs; the twelve design.json runs give the same logs",,,,,,,,,,,,tb-build-1.rst
 ci-3,5fe3cea,"CI on a clean clone of 3e58d38 with an empty HOME, beside the top's closing repair: 8 passed, 0 failed",,,,,,,,,,745,,tb-build-1.rst
 signoff-tile-14,5fe3cea,"tile sign-off on clean-7's layout with the bench of 3e58d38 (4 threads): SIGNOFF PASS, 28 passed, coverage 100/100, mutants 93.3% and 95%, setup +5.9 ps, hold +2.4 ps",41372,6205,,5.9,0,2.4,,0,,2458,,tb-build-1.rst
-droute-top-6,5fe3cea,"detailed route of gclose-5 (14 threads): 26,032 violations after the first iteration; stopped unfinished in the second",,,,,,,,,,,,gclose-1.rst
+droute-top-6,5fe3cea,"detailed route of gclose-5 (14 threads, 8 iterations): 26,032 violations after the first, 0 after the eighth; 1,017,658 um of wire, 796,577 vias",,,,,,,,0,,7053,25.1,signoff-top-7.rst
+eco-top-5,5fe3cea,"Vt-swap ECO on the routed top of droute-top-6 (extracted; SS and FF): setup -46.2 ps on 66 endpoints (TNS -655.3 ps) before 484 swaps, +2.1 ps after; hold -0.9 -> +3.3 ps after 2 hold swaps",,138951,83,2.1,0,3.3,,0,,243,3.4,signoff-top-7.rst
+signoff-top-6,5fe3cea,"complete sign-off run of the final top of eco-top-5 from a build folder without the tile's own run (12 threads): SIGNOFF FAIL, 27 passed; levels fails (no run of the tile judged its GDS there); slack, drc, lvs, clocks, ir pass",64830,11322,,2.1,0,3.5,,0,4.5,2004,,signoff-top-7.rst
+signoff-top-7,5fe3cea,"complete sign-off run of the final top of eco-top-5 beside signoff-tile-14 (12 threads, --record): SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +3.45 ps at FF (estimate on the SRAM paths), port registers 42.1 ps at SS, IR 2.4991% (estimate), 210.9 mW (estimate)",64830,11322,,2.1,0,3.5,,0,4.5,2160,,signoff-top-7.rst
+checks-own-8,5fe3cea,"own checks on the final layouts of signoff-top-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.5%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (258.3 ps worst at SS), power ratios 14.4% and 36.3%; all pass",,,,,,,,,,,,signoff-top-7.rst
+flat-timing-3,5fe3cea,"flat timing on the final layouts of signoff-top-7: func SS setup +2.1 ps, hold +9.4 ps; func FF hold -7.5 ps on 1 endpoint (tile 9 rs_valid into g_col[3].u_col.drain_last[1]), the same in shift FF; shift SS passes",,,,2.1,0,-7.5,,,,1308,,signoff-top-7.rst
+power-table-3,5fe3cea,"power runs on the top of signoff-top-7 (idle and quarter load, 4 threads each; the tile runs of clean-7 on the same tile) and make power-ratios: standard cells 131.00, 18.92 and 47.54 mW (14.4% and 36.3%), macros 189.36 mW in the top's workload run (12 tiles at 9.12 mW and the SRAMs' typical 79.9 mW, estimate)",,,,,,,,,,457,,signoff-top-7.rst
