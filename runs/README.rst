@@ -196,3 +196,7 @@ memory are those of the stage alone; each record gives its thread count.
      - the top of ``gclose-5`` routed, its ECO, the top signed off beside
        the tile's run, the own checks and flat timing; picture
        ``final-top-5.png``
+   * - ``view-arcs-1.rst``
+     - why flat timing misses a hold path that the top's sign-off passes:
+       the tile's clock-to-output arcs, derated twice and from the longest
+       path, and the top re-timed on a view lowered to the shortest paths

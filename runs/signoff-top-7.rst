@@ -123,7 +123,15 @@ of the same kind (tile 5's ``rs_last`` into ``g_col[5].u_col.drain_last[0]``)
 meets by 0.0 ps. Sign-off, which times the tile by its Liberty view, passes
 both. ``clean-7``'s flat timing missed on the same class of path (tile 7's
 ``rs_last``, -0.6 ps) and at -15.0 ps on ``u_pass_west.stored[287]``, which
-now meets. No ECO for it was made in this run.
+now meets. No ECO for it was made in this run; ``view-arcs-1.rst`` reads
+its cause in the tile's views.
+
+CI (``ci-4``)
+-------------
+
+``.ci/run`` on a clean clone of ``9a8919a`` (the records of this run) with
+an empty HOME, beside single-thread timing probes: 8 passed, 0 failed, in
+12 min 53 s.
 
 Picture
 -------
