@@ -109,6 +109,9 @@ the previous database) differs from the stamp stored beside its output.
      - ``msm_tile.lef``, ``msm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, one
        corner a session, and SDC, GDS, netlist and the timing reports of
        each corner; the top's clock trees and every later stage read these.
+       Each clock-to-output arc is the output's longest path at SS and its
+       shortest at TT and FF, timed without the derates in the corner's
+       session (``view-arcs-1``).
        The LEF's obstructions cover each occupied layer up to the tile's
        outline, so the early and the final LEF are the same file, which
        ``tree-top`` checks before it runs

@@ -32,9 +32,11 @@ file and on views whose build stamp does not match the final layout.
 
 The top's Liberty and LEF rest on the SRAM's typical-only view (with a 10%
 derate at every corner), so their figures are estimates, and the SRAMs are
-empty cells in the top's GDS. The tile's views give each output its slowest
-clock-to-output, which hides about 25 to 38 ps of hold at FF on paths from
-the tile outputs (run ``flat-timing-1``); the top's flow pads those paths.
+empty cells in the top's GDS. The tile's SS view gives each output its
+longest clock-to-output path, and its TT and FF views the shortest, so that
+hold at the top is read from the paths that bind it (run ``view-arcs-1``);
+up to 10.5 ps of hold still lies between the FF view and flat timing on the
+one path measured.
 The tile's LEF obstructs each layer that it uses, from M1 to M6 and the
 implant layers, over the whole tile from its core's lower left corner to
 its upper right corner, whatever its routes reach, so that the view written

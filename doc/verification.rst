@@ -759,10 +759,11 @@ more, and a register that is left without a clock (``check_setup
 
 In that run the slack of every port path came out within 2 ps of the top's
 sign-off. Flat timing then shows what the tile's Liberty view leaves out.
-The view has one clock-to-output figure for each output and a scalar setup
-and hold for each input, so it shows neither the early side of the tile's
-own clock tree and output paths nor the slow edge that a long top wire
-brings to a tile input. Apart from the top's own misses, the misses of that
+The view has one clock-to-output figure for each output (the longest path
+at SS, the shortest at TT and FF since ``view-arcs-1``) and setup and hold
+tables over the input slew for each input, so it shows neither both sides
+of the tile's own clock tree and output paths at one corner nor the slow
+edge that a long top wire brings to a tile input. Apart from the top's own misses, the misses of that
 run are of these two kinds (result data and scan hand-offs from the tiles
 into the top at FF, scan and reset inputs into tiles 3, 6, 8 and 11 at SS),
 and its record lists them with their paths.

@@ -197,6 +197,7 @@ memory are those of the stage alone; each record gives its thread count.
        the tile's run, the own checks and flat timing; picture
        ``final-top-5.png``
    * - ``view-arcs-1.rst``
-     - why flat timing misses a hold path that the top's sign-off passes:
-       the tile's clock-to-output arcs, derated twice and from the longest
-       path, and the top re-timed on a view lowered to the shortest paths
+     - why flat timing misses a hold path that the top's sign-off passed:
+       the tile's clock-to-output arcs from the longest path; views with the
+       shortest path at TT and FF, and the top signed off on them
+       (``signoff-top-8``)

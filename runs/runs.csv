@@ -136,5 +136,6 @@ signoff-top-7,5fe3cea,"complete sign-off run of the final top of eco-top-5 besid
 checks-own-8,5fe3cea,"own checks on the final layouts of signoff-top-7: scan shift through every chain (tile 6,480 and top 92,276 flops), four-state reset 8 of 8, utilization 58.2% and 52.0%, SLVT 6.6% and 4.5%, gated flops 98.7%, tile pin slew 0 of 1,860 over 320 ps (258.3 ps worst at SS), power ratios 14.4% and 36.3%; all pass",,,,,,,,,,,,signoff-top-7.rst
 flat-timing-3,5fe3cea,"flat timing on the final layouts of signoff-top-7: func SS setup +2.1 ps, hold +9.4 ps; func FF hold -7.5 ps on 1 endpoint (tile 9 rs_valid into g_col[3].u_col.drain_last[1]), the same in shift FF; shift SS passes",,,,2.1,0,-7.5,,,,1308,,signoff-top-7.rst
 power-table-3,5fe3cea,"power runs on the top of signoff-top-7 (idle and quarter load, 4 threads each; the tile runs of clean-7 on the same tile) and make power-ratios: standard cells 131.00, 18.92 and 47.54 mW (14.4% and 36.3%), macros 189.36 mW in the top's workload run (12 tiles at 9.12 mW and the SRAMs' typical 79.9 mW, estimate)",,,,,,,,,,457,,signoff-top-7.rst
-view-arcs-1,5fe3cea,"the tile's FF clock-to-output arcs against hold at the top: the arcs carry the late derate and the longest path (late max less early min 37.6 to 63.6 ps over 144 arcs); the top of signoff-top-7 re-timed at FF with the arcs lowered to the shortest nominal paths: 18 hold endpoints under 0, worst -13.2 ps (g_col[3].u_col.drain_last[1])",,,,,,-13.2,,,,,,view-arcs-1.rst
+view-arcs-1,5fe3cea,"the tile's clock-to-output arcs against hold at the top: each arc was the output's longest path (spread to the shortest 13.5 ps on average, 33.7 ps at most at FF over 144 arcs); views with the shortest path at TT and FF, and the top of signoff-top-7 re-timed on them (signoff --only slack, 343 s): slack passes, hold at g_col[3].u_col.drain_last[1] +3.0 ps against +35.0 ps before and -7.5 ps flat",,,,,,3.0,,,,427,,view-arcs-1.rst
 ci-4,5fe3cea,".ci/run on a clean clone of 9a8919a with an empty HOME, beside single-thread timing probes: 8 passed, 0 failed",,,,,,,,,,773,,signoff-top-7.rst
+signoff-top-8,5fe3cea,"complete sign-off run of the final top of eco-top-5 on the tile views with the shortest clock-to-output paths at TT and FF (view-arcs-1), beside signoff-tile-14 (12 threads, --record): SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +3.0 ps at FF at g_col[3].u_col.drain_last[1] from tile 9 (estimate on the SRAM paths), IR 2.4991% (estimate), 210.9 mW (estimate)",64830,11322,,2.1,0,3.0,,0,4.5,2085,,view-arcs-1.rst

@@ -34,7 +34,7 @@ msm_top,core_area_um2,166756
 msm_top,die_area_um2,168643
 msm_top,excepted_endpoints,0
 msm_top,exceptions,1
-msm_top,hold_slack_ns,0.00345
+msm_top,hold_slack_ns,0.003001
 msm_top,period_ns,0.889
 msm_top,power_mw,210.894
 msm_top,setup_slack_ns,0.002109

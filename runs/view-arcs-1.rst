@@ -3,73 +3,72 @@ view-arcs-1: the tile's clock-to-output arcs against hold at the top
 
 ``flat-timing-3`` misses hold at FF by 7.5 ps from tile 9's ``rs_valid``
 into ``g_col[3].u_col.drain_last[1]``, where the top's sign-off
-(``signoff-top-7``) passes. This probe reads why, on the same layouts
-(tile of ``signoff-tile-14``, top of ``signoff-top-7``). It ran OpenSTA on
-the sign-off command's own FF timing setup of each level, with report and
-dump commands added to a copy of it, one thread a run; the copies are not in
-the tree, and no flow file was changed.
+(``signoff-top-7``) passes. This record reads why, on the same layouts
+(tile of ``signoff-tile-14``, top of ``signoff-top-7``), and what the views
+of ``flow/msm_tile/abstract.tcl`` do about it since this change.
 
 The same path, timed two ways at FF
 -----------------------------------
 
-::
+With OpenSTA on a copy of the sign-off command's own FF timing setup of
+each level, report commands added, one thread a run (the copies are not in
+the tree)::
 
     top with the tile's FF view:  tile clk pin 281.0 ps, rs_valid 555.8 ps (arc 274.8 ps), slack +35.0 ps
     flat, both netlists:          launch flop CLK 431.1 ps, rs_valid out 511.3 ps,      slack  -7.5 ps
 
-The view's arc is 45 ps later than the flat path's, and the top's own
-hold repair and sign-off saw the path 42.5 ps better than it is.
+The view's arc was 45 ps later than the flat path from the tile's clock pin.
 
 Cause
 -----
 
-The tile's views come from ``write_timing_model`` (``flow/msm_tile/abstract.tcl``),
-which on this machine writes one delay table for each clock-to-output arc,
-from the latest arrival, and no table for the earliest. Two things make that
-arc later than any path a hold check should see:
+``write_timing_model`` writes one delay table for each clock-to-output arc,
+from the longest path to the output and without the derates (the top
+applies its own to a macro's arcs), and no table for the shortest path.
+Timed in the view's own session at FF, without derates and at the view's
+10 fF load, the spread between the two runs up to 33.7 ps::
 
-- The view is written with the tile's functional constraints loaded, late
-  derate 1.05 included, so the arc holds the late-derated delay. The top
-  then derates the arc again: by 0.95 for hold (about 0.998 of the
-  nominal delay, where a flat early path has 0.95) and by 1.05 for setup
-  (1.10, where a flat late path has 1.05).
-- Where several registers reach an output, the arc is the longest path.
-  ``rs_valid`` is launched from ``u_port.rs_valid_q`` for hold and from
-  ``u_port.st`` for setup.
+    rs_valid fall: longest 279.8 ps (from u_port.st), shortest 246.1 ps (from u_port.rs_valid_q)
+    rs_last  fall: longest 253.9 ps, shortest 240.5 ps
+    144 arcs at FF: spread 13.5 ps on average, 33.7 ps at most; at TT 19.7 and 45.4 ps
 
-Each of the tile's 72 output bits, timed alone in the tile's FF setup
-(rise and fall, 144 arcs)::
+Hold at the top therefore read every tile output from its longest path.
 
-    rs_last  fall: late max 279.0 ps, nominal max 265.7, nominal min 251.6, early min 239.0
-    rs_valid fall: late max 307.9 ps, nominal max 293.3, nominal min 257.1, early min 244.3
-    late max less early min: 37.6 ps (scan_out[2] rise) to 63.6 ps (rs_valid fall), 40.0 ps on average
+The views since this change
+---------------------------
 
-A hold view for the top
------------------------
+``abstract.tcl`` now times each output's shortest and longest path, rise and
+fall, with the derates taken off, in each corner's session, and
+``scripts/lib_tables.py --shortest`` lowers each clock-to-output delay table
+of the TT and FF views by its output's spread. The SS view keeps the
+longest path, since setup binds there; setup through the tile's outputs at
+TT and FF is then read from the shortest path, where the top's setup slack
+is over 120 ps. ``lib_tables.py`` stops on an arrivals file with a line it
+cannot read, or without an output that the model has (both seen on bad
+files). The tile's own reports of the run are the same files as before.
 
-A copy of the FF view whose 144 clock-to-output tables were each lowered by
-that pin's late maximum less its nominal minimum (so that the top's early
-derate gives the early minimum) was read in place of the FF view, with the
-top's sign-off setup and parasitics otherwise unchanged::
+The views were written from the tile of ``signoff-tile-14`` (84 s on 4
+threads a corner) and the top's slack was checked on them with the
+sign-off command alone (``signoff run --only slack``, 343 s)::
 
-    18 hold endpoints under 0 at FF, worst -13.2 ps (g_col[3].u_col.drain_last[1]),
-    then u_pass_west.stored[287]/SI -5.1, g_col[5].u_col.drain_last[0] -4.5,
-    g_col[3].u_col.drain_last[0] -4.0, and 14 queue entries and drain flags
-    of the columns at -2.4 to -0.1 ps
+    PASS  slack  36 of 36 items passed
+    hold at FF: +3.0 ps at g_col[3].u_col.drain_last[1] (from tile 9), which read +35.0 ps on the old view
 
-This reading is 5.7 ps worse than flat timing on the worst endpoint, and
-flat timing finds only that one under 0; the probe did not separate where
-the difference lies. The top's sign-off, run on the views of record, sees
-none of these 18.
+Flat timing reads that path at -7.5 ps, so 10.5 ps still lie between the
+view and the flat netlist; this probe did not separate where. The top's
+hold repair has run only on the old views.
 
-What it needs
--------------
+The whole top's sign-off on the new views (``signoff-top-8``, 12 threads,
+2,085 s, ``--record``)::
 
-The tile's views should be written with the derates taken out (the top
-applies its own), and the FF view, which the top's hold repair and sign-off
-read at the fast corner, from the shortest path of each output. The top's
-clock trees and hold repair then run again on those views, which is a
-rebuild from the top's tree stage. Not done here; ``flat_timing`` in
-``signoff/pending`` names it. The same derate doubling makes the top's
-setup through the tile's outputs about 5% of the arc more pessimistic
-than flat timing; that was not measured at SS.
+    SIGNOFF PASS msm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack hold/func/FF  +3.0 ps, g_tile[9].u_tile/rs_valid to g_col[3].u_col.drain_last[1]
+    slack hold/shift/FF +3.0 ps, the same path
+    slack setup/func/SS +2.1 ps; hold at SS +9.4 ps and at TT +5.9 ps, as on the earlier views
+    clocks, ir (VDD 2.4991%), power (210.9 mW) and every other figure as in signoff-top-7
+
+A first probe lowered the FF arcs by the spread between the late-derated
+longest and the nominal shortest arrival in the tile's sign-off setup, on
+the belief that the views held the late derate; they do not, so that
+probe, which gave 18 hold endpoints under 0 (worst -13.2 ps), lowered the
+arcs too far, and its figures do not stand.

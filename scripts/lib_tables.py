@@ -6,6 +6,11 @@ files differ only in their constraint values. The merged view gives each setup a
 table over the constrained pin's transition, each input pin the max_transition from the limits
 file, and each output pin the max_capacitance at which its own transition tables reach the
 output slew limit.
+
+With --shortest, each clock-to-output delay table is lowered by its output's spread between the
+longest and the shortest path (a file of 'pin rise|fall shortest longest' arrivals in ps, timed
+as the models are, without derates), so that the arc gives the shortest path, as hold at the
+level above needs. A model's arc is otherwise the longest path.
 """
 
 import argparse
@@ -43,6 +48,20 @@ def interpolate_load(loads, slews, limit):
     return None
 
 
+def read_spreads(path):
+    spreads = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4 or fields[1] not in ("rise", "fall"):
+                fail(f"{path}:{number}: expected 'pin rise|fall shortest longest', got {line.strip()!r}")
+            shortest, longest = float(fields[2]), float(fields[3])
+            if shortest > longest:
+                fail(f"{path}:{number}: shortest arrival after the longest")
+            spreads[(fields[0], fields[1])] = longest - shortest
+    return spreads
+
+
 def numbers(text):
     return [float(value) for value in text.replace('"', "").replace(",", " ").split()]
 
@@ -52,6 +71,7 @@ def main():
     parser.add_argument("--slews", required=True, help="input slews of the models, ps, comma separated")
     parser.add_argument("--limits", required=True, help="file of 'pin max_transition' lines, ps")
     parser.add_argument("--output-slew-limit", type=float, required=True, help="ps")
+    parser.add_argument("--shortest", help="file of 'pin rise|fall shortest longest' arrivals, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("models", nargs="+", help="one Liberty file a slew, in the order of --slews")
     args = parser.parse_args()
@@ -63,6 +83,9 @@ def main():
     texts = [open(path).read().splitlines() for path in args.models]
     if len({len(text) for text in texts}) != 1:
         fail("the models differ in length")
+    spreads = read_spreads(args.shortest) if args.shortest else None
+    table = None
+    lowered = set()
 
     index = ", ".join(f"{slew:.1f}" for slew in slews)
     out = []
@@ -81,6 +104,17 @@ def main():
             value = re.fullmatch(r'values\("([^"]*)"\);', stripped)
             if not (constraint and value) and not stripped.startswith("library ("):
                 fail(f"line {number}: models differ outside a constraint value: {stripped!r}")
+        table_match = re.fullmatch(r"cell_(rise|fall)\(\w+\) \{", stripped)
+        if table_match:
+            table = table_match.group(1)
+        if spreads is not None and timing_type == "rising_edge" and table and stripped.startswith("values("):
+            if (pin, table) not in spreads:
+                fail(f"pin {pin}: no {table} arrivals in {args.shortest}")
+            values = [value - spreads[(pin, table)] for value in numbers(stripped[7:-2])]
+            line = line[: len(line) - len(line.lstrip())] + 'values("' + ",".join(f"{value:.5f}" for value in values) + '");'
+            stripped = line.strip()
+            lowered.add((pin, table))
+            table = None
         pin_match = re.fullmatch(r'pin\("?([^"\)]+)"?\) \{', stripped)
         if stripped.startswith("bus("):
             pin = None
@@ -89,6 +123,8 @@ def main():
         elif pin_match:
             pin = pin_match.group(1)
             direction = None
+            timing_type = None
+            table = None
             transitions = {}
             pin_line = len(out)
         elif stripped.startswith("direction :"):
@@ -139,6 +175,8 @@ def main():
         fail(f"{len(missing)} pins of the limits file are not inputs of the model: {sorted(missing)[:5]}")
     if arcs == 0:
         fail("no constraint arcs found")
+    if spreads is not None and set(spreads) != lowered:
+        fail(f"{len(set(spreads) ^ lowered)} outputs differ between the arrivals file and the model's arcs")
 
     # template of the constraint tables, after the last one of the model
     last = max(i for i, line in enumerate(out) if line.strip().startswith("lu_table_template("))
@@ -152,7 +190,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print(f"lib_tables: {args.out}: {arcs} constraint tables over {len(slews)} slews, "
-          f"{len(seen_inputs)} input limits")
+          f"{len(seen_inputs)} input limits"
+          + (f", {len(lowered)} clock-to-output delay tables lowered to the shortest path" if spreads else ""))
 
 
 if __name__ == "__main__":

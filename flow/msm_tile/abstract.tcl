@@ -47,6 +47,33 @@ foreach slew $view_slews {
     lappend models $views_dir/views/${level}_${corner}_$slew.lib
 }
 
+# Shortest clock-to-output paths
+# A model's clock-to-output arc is the longest path to the output, without the derates, which
+# the top applies to a macro's arcs itself. That suits setup at SS, but at TT and FF, where hold
+# binds, each arc is lowered by its output's spread between the longest and the shortest path,
+# both timed here without the derates (pin, rise or fall, shortest and longest arrival in ps).
+set arrivals_file $views_dir/views/${level}_${corner}_arrivals.txt
+unset_timing_derate
+set arrivals [open $arrivals_file w]
+foreach port [get_ports -filter "direction == output"] {
+    foreach rf {rise fall} {
+        set line "[get_full_name $port] $rf"
+        foreach min_max {min max} {
+            set ends [find_timing_paths -${rf}_to $port -path_delay $min_max -group_path_count 1 \
+                -endpoint_path_count 1]
+            if {![llength $ends]} {
+                utl::error FLW 31 "no $min_max path to [get_full_name $port] $rf"
+            }
+            set last [lindex [get_property [lindex $ends 0] points] end]
+            append line [format " %.3f" [get_property $last arrival]]
+        }
+        puts $arrivals $line
+    }
+}
+close $arrivals
+read_functional_constraints constraints/$level.func.sdc 1
+set shortest_args [expr {$corner eq "SS" ? {} : [list --shortest $arrivals_file]}]
+
 # Input pin limits
 # The first cells inside the tile need the kit's 320 ps, so each pin may take that less what its
 # net inside the tile adds to the slew, rounded down to 0.1 ps and a step below for the timer's
@@ -75,7 +102,8 @@ if {$routed && [sta::max_slew_violation_count] > 0} {
     utl::error FLW 30 "slew violations with the input pins at their limits"
 }
 exec python3 scripts/lib_tables.py --slews [join $view_slews ,] --limits $limits_file \
-    --output-slew-limit $cell_slew_limit --out $views_dir/${level}_$corner.lib {*}$models >@ stdout
+    --output-slew-limit $cell_slew_limit {*}$shortest_args --out $views_dir/${level}_$corner.lib \
+    {*}$models >@ stdout
 
 # LEF
 # The obstructions cover each occupied layer from the core's lower left corner to the tile's upper
