@@ -139,3 +139,4 @@ power-table-3,5fe3cea,"power runs on the top of signoff-top-7 (idle and quarter 
 view-arcs-1,5fe3cea,"the tile's clock-to-output arcs against hold at the top: each arc was the output's longest path (spread to the shortest 13.5 ps on average, 33.7 ps at most at FF over 144 arcs); views with the shortest path at TT and FF, and the top of signoff-top-7 re-timed on them (signoff --only slack, 343 s): slack passes, hold at g_col[3].u_col.drain_last[1] +3.0 ps against +35.0 ps before and -7.5 ps flat",,,,,,3.0,,,,427,,view-arcs-1.rst
 ci-4,5fe3cea,".ci/run on a clean clone of 9a8919a with an empty HOME, beside single-thread timing probes: 8 passed, 0 failed",,,,,,,,,,773,,signoff-top-7.rst
 signoff-top-8,5fe3cea,"complete sign-off run of the final top of eco-top-5 on the tile views with the shortest clock-to-output paths at TT and FF (view-arcs-1), beside signoff-tile-14 (12 threads, --record): SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +3.0 ps at FF at g_col[3].u_col.drain_last[1] from tile 9 (estimate on the SRAM paths), IR 2.4991% (estimate), 210.9 mW (estimate)",64830,11322,,2.1,0,3.0,,0,4.5,2085,,view-arcs-1.rst
+ci-5,5fe3cea,".ci/run on a clean clone of 97d0ac3 (the tile views with the shortest clock-to-output paths at TT and FF) with an empty HOME: 8 passed, 0 failed",,,,,,,,,,885,,view-arcs-1.rst

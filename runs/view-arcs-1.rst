@@ -67,6 +67,12 @@ The whole top's sign-off on the new views (``signoff-top-8``, 12 threads,
     slack setup/func/SS +2.1 ps; hold at SS +9.4 ps and at TT +5.9 ps, as on the earlier views
     clocks, ir (VDD 2.4991%), power (210.9 mW) and every other figure as in signoff-top-7
 
+The early views, which the top's floorplan and placement read, come from the
+same script on the tile's global route: written on the tile of
+``signoff-tile-14`` with these files (56 s on 4 threads a corner), their TT
+and FF views have the same 144 tables lowered. ``.ci/run`` on a clean clone
+of ``97d0ac3`` with an empty HOME: 8 passed, 0 failed, 885 s (``ci-5``).
+
 A first probe lowered the FF arcs by the spread between the late-derated
 longest and the nominal shortest arrival in the tile's sign-off setup, on
 the belief that the views held the late derate; they do not, so that
