@@ -75,7 +75,7 @@
       "+test=empty",
       "+test=idle",
       "+test=quarterload",
-      "+test=prolong_x,pass_rate,status_done,axi_reset"
+      "+test=prolong_x,pass_rate,status_done,axi_reset,mask_cost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,8 +88,11 @@ descriptor it compares ``TILE_EN`` with the mask in use, in a register, so a
 write of ``TILE_EN`` is seen one cycle after it takes effect in the register
 block. A change waits
 until the block is idle, then the sequencer loads the new mask and rebuilds
-its rank table (tile number of each rank) in one cycle for each tile. A pass
-with n = 0 or n above 4E, or a descriptor of unknown kind, sets
+its rank table (tile number of each rank) in one cycle for each tile. A
+descriptor that meets a change with the block idle therefore starts exactly
+NUM_TILES + 3 cycles later than under the mask in use, since finding the
+change, loading the mask and decoding the head again take one cycle each. A
+pass with n = 0 or n above 4E, or a descriptor of unknown kind, sets
 ``STATUS.ERROR`` and leaves the queue.
 
 A pass runs in two halves that overlap with the neighbors:

@@ -259,9 +259,9 @@ beat taken to the last result beat, summed over its phases.
      - tiles 0, 1 and 6 with the workload's statistics and a still
        pass-through bus; prints ``FIGURE pairs_per_cycle`` with no bound
      - quarter-load power, S4
-   * - ``test=prolong_x,pass_rate,status_done,axi_reset``
+   * - ``test=prolong_x,pass_rate,status_done,axi_reset,mask_cost``
      - the bench's own
-     - four tests in one run, each also a run of its own by name.
+     - five tests in one run, each also a run of its own by name.
        ``prolong_x``: prolongations along x of 130 x 2 x 1 and 254 x 2 x 2
        and a restriction of 252 x 2 x 2 on all 2,048 words of random
        points, each followed by a readout of the upper half and the last by
@@ -280,7 +280,12 @@ beat taken to the last result beat, summed over its phases.
        the interface holds the readies low for the reset, the read must
        return ``ID``, and the write must read back as 0 when it was taken
        before the reset ended (it acts ahead of the register map's reset,
-       which clears it) and as 7 after
+       which clears it) and as 7 after. ``mask_cost``: a readout of four
+       words right after ``TILE_EN`` changes from all tiles to tiles 0, 1
+       and 6, and right after it changes back, must show in ``BUSY_CYCLES``
+       exactly the cost of a mask change (*Fussen-MSM top*, section
+       "Short-range passes") more than the same readout under an unchanged
+       mask, so a rank table rebuild of the wrong length fails.
      - R1, R10
 
 One more test, ``test=gridrate``, is not a plusargs entry of ``design.json``
@@ -353,8 +358,8 @@ Verilator is two-state. A grid fill that meets a running grid pass is not
 tried, since the interface leaves its order to the host. ``TILE_EN`` is
 written during descriptors only in the bench's own grid passes, whose
 results do not depend on which tiles work the lines. ``PAIRS_HI`` is read only as 0, because no
-case reaches 2^32 pairs, and ``BUSY_CYCLES`` is checked only as nonzero and
-as cleared.
+case reaches 2^32 pairs, and ``BUSY_CYCLES`` is checked only as nonzero, as
+cleared and for the cost of a mask change.
 
 Results
 -------

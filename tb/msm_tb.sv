@@ -2568,6 +2568,59 @@ module msm_tb;
              reset_offsets - 1, cleared, kept);
   endtask
 
+  // Cost of a mask change
+  // A TILE_EN change costs NUM_TILES + MASK_LOAD_CYCLES cycles (Fussen-MSM top, "Short-range passes")
+  localparam int MASK_LOAD_CYCLES = 3;
+  int mask_directions = 2;
+
+  // A readout of grid words 0 to 3 from the idle block, and the BUSY cycles that it takes
+  task automatic counted_readout(input string where, output logic [31:0] busy_cycles);
+    write_register(ADDR_COUNT_CLEAR, 1, next_phase());
+    built_beats = 0;
+    push_beat(fill_header(2, 0, 4));
+    push_beat(readout_descriptor(0, 4));
+    push_beat('0);
+    capture_stream(where, built_beats, 2);
+    check_readout_words(where, 0, 4, 0, 1, 4);
+    read_register(ADDR_BUSY_CYCLES, busy_cycles);
+  endtask
+
+  // The same readout right after each change of TILE_EN and again under the new mask, from all tiles to
+  // tiles 0, 1 and 6 and back
+  task automatic run_mask_cost();
+    logic [31:0] masks [2];
+    logic [31:0] changed;
+    logic [31:0] steady;
+    int cost;
+    string where;
+
+    masks[0] = 32'h043;
+    masks[1] = (32'h1 << tile_count) - 1;
+    cost = tile_count + MASK_LOAD_CYCLES;
+    write_register(ADDR_CTRL, 1, next_phase());
+    for (int i = 0; i < 8; i++) grid_copy[i] = random_word();
+    send_fill_beat(fill_header(1, 0, 4));
+    send_fill_beat({grid_copy[3], grid_copy[2], grid_copy[1], grid_copy[0]});
+    send_fill_beat({grid_copy[7], grid_copy[6], grid_copy[5], grid_copy[4]});
+
+    write_register(ADDR_TILE_EN, masks[1], next_phase());
+    counted_readout("the readout before the mask changes", steady);
+
+    for (int k = 0; k < mask_directions; k++) begin
+      where = $sformatf("the readout under TILE_EN %h", masks[k]);
+      write_register(ADDR_TILE_EN, masks[k], next_phase());
+      counted_readout({where, " right after the change"}, changed);
+      counted_readout(where, steady);
+      $display("%s: BUSY_CYCLES %0d right after the change and %0d again", where, changed, steady);
+      if (changed != steady + 32'(cost)) begin
+        fail($sformatf("%s right after the change keeps BUSY %0d cycles, %0d more than under the same mask, not NUM_TILES + %0d = %0d",
+                       where, changed, int'(changed) - int'(steady), MASK_LOAD_CYCLES, cost));
+      end
+    end
+    $display("mask change: a descriptor behind it keeps BUSY NUM_TILES + %0d = %0d cycles longer in both directions",
+             MASK_LOAD_CYCLES, cost);
+  endtask
+
   // Test processes
   // Each test runs in a process of its own, which waits for test_select to name it and clears it at the end.
   // With every test inlined into one process, the simulator's C++ for that process is a single function of
@@ -2589,7 +2642,8 @@ module msm_tb;
     TEST_PROLONG_X,
     TEST_PASS_RATE,
     TEST_STATUS_DONE,
-    TEST_AXI_RESET
+    TEST_AXI_RESET,
+    TEST_MASK_COST
   } test_kind;
 
   test_kind test_select = TEST_NONE;
@@ -2700,6 +2754,12 @@ module msm_tb;
     test_select = TEST_NONE;
   end
 
+  initial forever begin
+    wait (test_select == TEST_MASK_COST);
+    run_mask_cost();
+    test_select = TEST_NONE;
+  end
+
   // A run takes one test or a list of them separated by commas
   task automatic run_test(input string test);
     case (test)
@@ -2719,6 +2779,7 @@ module msm_tb;
       "pass_rate": test_select = TEST_PASS_RATE;
       "status_done": test_select = TEST_STATUS_DONE;
       "axi_reset": test_select = TEST_AXI_RESET;
+      "mask_cost": test_select = TEST_MASK_COST;
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait (test_select == TEST_NONE);

@@ -4,7 +4,7 @@
 set -e
 out=${SIM_OUT:-build/top-rtl/sim}
 mkdir -p $out
-tests=${*:-"mode small-smoke workload cells grid backpressure quarter axi resets empty idle quarterload prolong_x pass_rate status_done axi_reset"}
+tests=${*:-"mode small-smoke workload cells grid backpressure quarter axi resets empty idle quarterload prolong_x pass_rate status_done axi_reset mask_cost"}
 # The models are large and each test runs for seconds, so the C++ is built
 # without optimization.
 flags="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j ${THREADS:-3}
