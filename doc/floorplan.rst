@@ -414,7 +414,10 @@ Placement and global route
 ``flow/msm_top/place.tcl`` runs timing-driven global placement at a target
 density of 0.62 with the tiles, the SRAMs and the pass-through arrays fixed.
 It then stitches the scan chains, buffers the ports, repairs slew,
-capacitance and setup at the slow corner, and legalizes. Repeaters that repair
+capacitance and setup at the slow corner, and legalizes. Each ``east_out``
+buffer is moved beside its flop in the east array before the repair, because
+the 288 buffers packed at their pins draw about 10 W/mm2 and set the top's
+worst static IR drop (``ir-top-4``). Repeaters that repair
 drops over a tile can be 60 um from the nearest row, so legalization may move
 cells up to 1,000 sites and 400 rows. ``flow/msm_top/chains.tcl`` threads the
 chains: chains 0 to 14 each take a stripe of the ``clk`` flops, west to east,

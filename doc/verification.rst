@@ -435,6 +435,10 @@ keep to.
      - 35.8 s
      - 26.1 s
 
+The table predates the combined run of five tests. With ``mask_cost`` in
+it, all twelve runs of the top passed in ``bench-top-5``, the combined run
+in 4.3 s and all runs in 28.7 s of simulation.
+
 The grid rates are far below the 5.33 reads a cycle that the specification
 plans for restriction. They are measured from the ports over whole passes
 and their waits, so they bound the pass rate from below, but the gap is too

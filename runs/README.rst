@@ -201,3 +201,9 @@ memory are those of the stage alone; each record gives its thread count.
        the tile's clock-to-output arcs from the longest path; views with the
        shortest path at TT and FF, and the top signed off on them
        (``signoff-top-8``)
+   * - ``bench-top-5.rst``
+     - the bench test of a mask change's exact cost, and the one-line fault
+       of the sequencer's rank table that it catches
+   * - ``ir-top-4.rst``
+     - the ``east_out`` buffers packed at their pins as the cause of the
+       top's worst static IR drop, and their move beside their flops

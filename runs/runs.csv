@@ -140,3 +140,6 @@ view-arcs-1,5fe3cea,"the tile's clock-to-output arcs against hold at the top: ea
 ci-4,5fe3cea,".ci/run on a clean clone of 9a8919a with an empty HOME, beside single-thread timing probes: 8 passed, 0 failed",,,,,,,,,,773,,signoff-top-7.rst
 signoff-top-8,5fe3cea,"complete sign-off run of the final top of eco-top-5 on the tile views with the shortest clock-to-output paths at TT and FF (view-arcs-1), beside signoff-tile-14 (12 threads, --record): SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +3.0 ps at FF at g_col[3].u_col.drain_last[1] from tile 9 (estimate on the SRAM paths), IR 2.4991% (estimate), 210.9 mW (estimate)",64830,11322,,2.1,0,3.0,,0,4.5,2085,,view-arcs-1.rst
 ci-5,5fe3cea,".ci/run on a clean clone of 97d0ac3 (the tile views with the shortest clock-to-output paths at TT and FF) with an empty HOME: 8 passed, 0 failed",,,,,,,,,,885,,view-arcs-1.rst
+bench-top-5,5fe3cea,"block bench with mask_cost in the combined run (bench of b8beec3, 4 threads): 16 of 16 items pass, BUSY_CYCLES 23 after a TILE_EN change against 8; the rank table rebuild one cycle longer fails it (24)",,,,,,,,,,187,,bench-top-5.rst
+place-top-16,5fe3cea,"top placement of f26e0d1's flow from an empty build folder, then with each east_out buffer moved beside its u_pass_east flop (6 threads): -2.02 ps, TNS -2.58 ps both",,137105,82,-2.0,-2.6,,,,,1053,3.7,ir-top-4.rst
+ir-top-4,5fe3cea,"project IR run (ir.tcl) on the placed top with the sign-off workload's activity, tiles 9.12 mW, SRAMs 3.5 mW, 162 mW: VDD 2.12% at u_pass_east.stored[4] with the east_out buffers at their pins, 1.58% with them beside their flops; VSS 1.15% and 0.86% (estimate)",,,,,,,,,,330,,ir-top-4.rst

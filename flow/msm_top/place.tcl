@@ -95,6 +95,32 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 
 # Repair at the slow corner
 buffer_ports -buffer_cell $port_buffer_cell
+
+# East output buffers beside their flops
+# buffer_ports packs the 288 east_out buffers against the east pins, about 10 W/mm2 over the
+# channel's last 4 um, which set the top's worst static IR drop (ir-top-4). Each buffer goes
+# into the free span that the east array leaves beside its own flop, and drives the wire to
+# its pin from there.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match "east_out*" [$port getName]]} {
+    continue
+  }
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  set flop ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop [[[$iterm getNet] getFirstOutput] getInst]
+    }
+  }
+  if {![string match "u_pass_east.*" [$flop getName]]} {
+    utl::error FLW 21 "[$port getName] is not driven through one buffer from u_pass_east"
+  }
+  lassign [$flop getLocation] flop_x flop_y
+  $buffer setOrient [$flop getOrient]
+  $buffer setLocation [expr {$flop_x + [[$flop getMaster] getWidth]}] $flop_y
+  $buffer setPlacementStatus PLACED
+}
+
 repair_design
 estimate_parasitics -placement
 
