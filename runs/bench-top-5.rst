@@ -40,4 +40,16 @@ The failing run printed::
 Both ran ``signoff run signoff/msm_top.toml --only design,bench`` on 4
 threads (187 s and 197 s, mostly the Verilator build). On the RTL the
 twelve runs took 28.7 s of simulation, the combined run 4.3 s.
-The mutants and coverage checks ran on this bench in the CI trial below.
+The CI trial ``ci-6`` (``.ci/run`` on a clean clone of ``83cb98a`` with an
+empty HOME, beside the top's CTS, 8 of 8 steps passed in 813 s) ran the
+bench, coverage and mutants on it::
+
+    PASS  bench        16 of 16 items passed, 193 s
+    PASS  coverage     3 of 3 items passed, 271 s
+    PASS  mutants      2 of 2 items passed, 810 s
+
+Coverage is 99.75% of lines (2,010 of 2,015) and 98.69% of branches (755 of
+765). The draw catches 96.7% and 90% of mutants, as before. The change above
+is not in the draw, and its three survivors are the tile's own: ``drain_ready``
+stuck at 0 in ``tile_ctrl.sv`` line 139, and ``take`` inverted in the
+configuration and table write enables at lines 108 and 102.
