@@ -84,12 +84,32 @@ threads). We kept the grid as it was, since the denser M3 gains less and
 M3 straps closer than 3.6 um have stalled detailed placement of the scan
 flops before (``ir-top-3``).
 
+After the clock tree
+--------------------
+
+The tree and CTS stages ran on this placement (``cts-top-20``, 1,719 s on 8
+threads, beside the CI trial): setup -34.28 ps (TNS -0.33 ns) and port
+registers -18.9 to +42.6 ps at SS, as on the placement of ``f26e0d1``
+(``cts-top-19``: -34.26 ps, TNS -0.33 ns). The same IR run on the CTS
+database, with the activity read onto it (171 mW in all, 9.1 mW of it in
+the clock network), gives::
+
+    stage cts-2, load 170.9 mW, limit 2.50 %
+    VDD worst drop 14.60 mV, 2.09 % of 0.70 V
+    VSS worst drop 10.50 mV, 1.50 % of 0.70 V
+
+The east edge of the channel reads 12.1 mV there. The worst node is now in
+the hub column at (279.2, 97.5) um, where the clock tree builder pads a
+branch with 13 delay buffers (``delaybuf_*``) side by side (0.19 mW). We left them as they
+are, because moving them changes the clock tree, which this change does not
+touch.
+
 Not checked
 -----------
 
-Sign-off measured the final top at 2.8 mV more than this placement
-estimate, with the clock tree and the routed parasitics, so we expect the
-final drop near 13.9 mV (1.99%), but no routed top with this change exists
-yet and ``msm_top:ir:drop/VDD`` stays listed in ``signoff/pending`` with the
-failing figure until sign-off runs on one. The placement figures lean on the
+Sign-off measured the final top of ``f26e0d1`` at 2.8 mV more than its
+placement here, with the clock tree and the routed parasitics, but it did
+not report the hub column's drop, and no routed top with this change exists
+yet, so ``msm_top:ir:drop/VDD`` stays listed in ``signoff/pending`` with the
+failing figure until sign-off runs on one. These figures lean on the
 SRAM's typical-only view and are estimates.
