@@ -104,6 +104,12 @@ branch with 13 delay buffers (``delaybuf_*``) side by side (0.19 mW). We left th
 are, because moving them changes the clock tree, which this change does not
 touch.
 
+The global route stage started on this CTS database (14 threads) and was
+still in its last repairs when this record was written: the first route and
+the route after repair (at 9,089 s) both had no overflow, and the shift mode
+read +1.2 ps of setup and +54.7 ps of hold after its repair. Its timing at
+the end of the stage was not seen.
+
 Not checked
 -----------
 

@@ -145,3 +145,4 @@ place-top-16,5fe3cea,"top placement of f26e0d1's flow from an empty build folder
 ir-top-4,5fe3cea,"project IR run (ir.tcl) on the placed top with the sign-off workload's activity, tiles 9.12 mW, SRAMs 3.5 mW, 162 mW: VDD 2.12% at u_pass_east.stored[4] with the east_out buffers at their pins, 1.58% with them beside their flops; VSS 1.15% and 0.86% (estimate)",,,,,,,,,,330,,ir-top-4.rst
 ci-6,5fe3cea,".ci/run on a clean clone of 83cb98a (mask_cost, east_out buffers beside their flops) with an empty HOME, beside the top CTS: 8 passed, 0 failed; mutants 96.7% and 90%, coverage 99.75% and 98.69%",,,,,,,,,,813,,bench-top-5.rst
 cts-top-20,5fe3cea,"top tree and CTS on place-top-16 (east_out buffers beside their flops, 8 threads beside the CI trial): -34.28 ps, TNS -0.33 ns; port registers -18.9 to +42.6 ps at SS; project IR on it VDD 2.09% at 13 delay buffers in the hub column, east edge 1.73%, VSS 1.50% (estimate)",,138612,83,-34.3,-331.9,,,,,1719,4.3,ir-top-4.rst
+groute-top-14,5fe3cea,"top global route on cts-top-20 (14 threads), not finished when recorded: overflow 0 after the first route and after repair (9,089 s); shift setup +1.2 ps, hold +54.7 ps after its repair; final timing not seen",,,,,,,0,,,,,ir-top-4.rst
